@@ -1,0 +1,101 @@
+# Benidorm-IQP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS ?= 6
+
+.PHONY: FORCE
+FORCE:
+
+# Content stamps
+# A stage's .hash file holds the hash of the stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns after an edit of its inputs and never because of a date alone.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(1)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A field of a design JSON, as a Python expression over its dictionary d
+json_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(2))' $(1))
+
+common_tcl := flow/common/platform.tcl flow/common/open.tcl
+signoff_sdc := /opt/signoff/sdc.tcl
+
+# Stages of one hardened level, synthesis to placement
+# $(1): level name (make target prefix), $(2): its variable prefix
+define level_flow
+$(2)_RTL := $$(call json_field,$$($(2)_JSON)," ".join(d["files"]))
+$(2)_MACROS := $$(call json_field,$$($(2)_JSON)," ".join(d["macros"]))
+$(2)_PERIOD := $$(call json_field,$$($(2)_JSON),"%.1f" % (d["clocks"][0]["period_ns"] * 1000))
+$(2)_ENV = DESIGN=$$($(2)_DESIGN) LEVEL_DIR=flow/$(1) BUILD_DIR=$$($(2)_BUILD) THREADS=$(THREADS) \
+  MACROS="$$($(2)_MACROS)" CLOCK_PERIOD_PS=$$($(2)_PERIOD) RTL_FILES="$$($(2)_RTL)"
+$(2)_SETTINGS := $$(wildcard flow/$(1)/*.tcl) $$($(2)_SDC) $(signoff_sdc)
+$(2)_OPENROAD = $$($(2)_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+$$($(2)_BUILD)/1_synth.hash: FORCE
+	$$(call hash_inputs,$$($(2)_JSON) $$($(2)_RTL) flow/common/synth.tcl flow/common/platform.tcl)
+$$($(2)_BUILD)/1_synth.v: $$($(2)_BUILD)/1_synth.hash
+	@mkdir -p $$(@D)/logs
+	$$($(2)_ENV) $(YOSYS) -q -l $$(@D)/logs/1_synth.log -c flow/common/synth.tcl
+	@tail -n 4 $$(@D)/synth_stat.txt
+
+$$($(2)_BUILD)/2_floorplan.hash: $$($(2)_BUILD)/1_synth.v FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/floorplan.tcl flow/common/scan_replace.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/2_floorplan.odb: $$($(2)_BUILD)/2_floorplan.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/2_floorplan.log flow/common/floorplan.tcl
+
+$$($(2)_BUILD)/3_pdn.hash: $$($(2)_BUILD)/2_floorplan.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/pdn.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/3_pdn.odb: $$($(2)_BUILD)/3_pdn.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/3_pdn.log flow/common/pdn.tcl
+
+$$($(2)_BUILD)/4_1_global.hash: $$($(2)_BUILD)/3_pdn.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/global_place.tcl flow/common/scan_stitch.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/4_1_global.odb: $$($(2)_BUILD)/4_1_global.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/4_1_global.log flow/common/global_place.tcl
+
+$$($(2)_BUILD)/4_place.hash: $$($(2)_BUILD)/4_1_global.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/place.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/4_place.odb: $$($(2)_BUILD)/4_place.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/4_place.log flow/common/place.tcl
+
+$$($(2)_BUILD)/reports/4_place_%.hash: $$($(2)_BUILD)/4_place.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/report_timing.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/reports/4_place_%.txt: $$($(2)_BUILD)/reports/4_place_%.hash
+	MODE=$$* CHECKPOINT=4_place.odb $$($(2)_OPENROAD) -log $$(@D)/../logs/4_place_$$*.log flow/common/report_timing.tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-check
+$(1)-synth: $$($(2)_BUILD)/1_synth.v
+$(1)-floorplan: $$($(2)_BUILD)/2_floorplan.odb
+$(1)-pdn: $$($(2)_BUILD)/3_pdn.odb
+$(1)-global-place: $$($(2)_BUILD)/4_1_global.odb
+$(1)-place: $$($(2)_BUILD)/reports/4_place_func.txt $$($(2)_BUILD)/reports/4_place_shift.txt
+
+# Floorplan and scan targets on the latest placed database (CHECKPOINT=4_place.odb after placement)
+$(1)-check: $$($(2)_BUILD)/4_1_global.odb
+	CHECKPOINT=$$(or $$(CHECKPOINT),4_1_global.odb) $$($(2)_OPENROAD) flow/check/floorplan_check.tcl
+endef
+
+# Carrier partition
+CARRIER_DESIGN ?= iqp_carrier
+CARRIER_JSON ?= designs/iqp_carrier.json
+CARRIER_BUILD ?= build/iqp_carrier
+CARRIER_SDC := $(wildcard constraints/iqp_carrier_*.sdc)
+$(eval $(call level_flow,carrier,CARRIER))
+
+# Top level
+
+# CI
+# Synthesis through global placement of the partition. Each stage stops on an unconstrained endpoint,
+# a constraint that matches nothing or an unconnected supply, and the check on an illegal macro.
+.PHONY: ci-flow
+ci-flow: carrier-check

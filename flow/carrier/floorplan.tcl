@@ -1,0 +1,100 @@
+# Carrier partition: macros and pins
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+
+proc snap {value pitch {offset 0}} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+# Global placement keeps out of this strip, and hold buffers may still be legalized into it.
+proc hold_strip {x_low y_low x_high y_high} {
+  set strip [odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
+  $strip setSoft
+}
+
+# Coefficient SRAM: flush with the north edge, centred over the multiply array. Its pins (west edge,
+# unmirrored) face the configuration writes and the FIR's read address.
+set coef_master [[ord::get_db] findMaster fakeram7_128x64]
+set coef_width [ord::dbu_to_microns [$coef_master getWidth]]
+set coef_height [ord::dbu_to_microns [$coef_master getHeight]]
+set coef_x [snap [expr {($core_left + $core_right - $coef_width) / 2}] $site_width $core_left]
+set coef_y [expr {$core_top - $coef_height}]
+set coef [lindex [instances_of fakeram7_128x64] 0]
+place_macro -macro_name $coef -location [list $coef_x $coef_y] -orientation R0 -exact
+hold_strip [expr {$coef_x - $macro_keepout - $hold_strip}] [expr {$coef_y - $macro_keepout}] \
+  [expr {$coef_x - $macro_keepout}] $core_top
+
+# Block FIFO banks: flush with the north and south edges, 15 um in from the east edge, mirrored so
+# that their pins face the prefetch queue and the east pins in that strip. Bank 0 goes north.
+set fifo_master [[ord::get_db] findMaster fakeregfile_128x64]
+set fifo_width [ord::dbu_to_microns [$fifo_master getWidth]]
+set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
+set east_strip 15.0
+set fifo_x [expr {$core_left + floor(($core_right - $east_strip - $fifo_width - $core_left) / $site_width) * $site_width}]
+lassign [instances_of fakeregfile_128x64] fifo_north fifo_south
+place_macro -macro_name $fifo_north -location [list $fifo_x [expr {$core_top - $fifo_height}]] -orientation MY -exact
+place_macro -macro_name $fifo_south -location [list $fifo_x $core_bottom] -orientation MY -exact
+set fifo_east [expr {$fifo_x + $fifo_width}]
+hold_strip [expr {$fifo_east + $macro_keepout}] $core_bottom \
+  [expr {$fifo_east + $macro_keepout + $hold_strip}] [expr {$core_bottom + $fifo_height + $macro_keepout}]
+hold_strip [expr {$fifo_east + $macro_keepout}] [expr {$core_top - $fifo_height - $macro_keepout}] \
+  [expr {$fifo_east + $macro_keepout + $hold_strip}] $core_top
+
+foreach name [list $coef $fifo_north $fifo_south] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Pins on M4, spread over a stretch of one edge (fractions of the die height, south to north)
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+proc spread_pins {side names low high} {
+  global die_width die_height pin_layer
+  set x [expr {$side eq "west" ? 0.120 : $die_width - 0.120}]
+  set count [llength $names]
+  set step [expr {($high - $low) * $die_height / max($count - 1, 1)}]
+  set index 0
+  foreach name $names {
+    set y [snap [expr {$low * $die_height + $index * $step}] 0.048 0.012]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size {0.240 0.024} \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# West edge: the stream in the middle, one scan chain's pins in each quarter
+spread_pins west {scan_in[0] scan_out[0]} 0.10 0.14
+spread_pins west {scan_in[1] scan_out[1]} 0.22 0.26
+spread_pins west [concat [bus s_tdata 32] s_tvalid s_tuser s_tlast s_tready scan_en] 0.30 0.70
+spread_pins west {scan_in[2] scan_out[2]} 0.74 0.78
+spread_pins west {scan_in[3] scan_out[3]} 0.86 0.90
+
+# East edge: the clock at mid-height between the word pins, configuration north, flags and reset south
+spread_pins east {core_clk} 0.50 0.50
+spread_pins east [concat [lrange [bus word_data 32] 0 15] word_ready] 0.32 0.48
+spread_pins east [concat word_grant [lrange [bus word_data 32] 16 31]] 0.52 0.68
+spread_pins east [concat cfg_ready cfg_valid [bus cfg_addr 8] [bus cfg_data 32]] 0.72 0.97
+spread_pins east [concat rst_n [bus status 4]] 0.05 0.25

@@ -1,0 +1,26 @@
+# Global placement, then the scan chains
+source [file dirname [info script]]/open.tcl
+open_checkpoint 3_pdn.odb
+read_constraints func
+
+# The flow leaves the scan enable free, so that the shift paths into SI are timed for hold here too.
+unset_case_analysis [get_ports $scan_enable]
+
+set_repair_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+remove_buffers
+
+# One tie cell for each constant input, next to it
+repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+global_placement -timing_driven -density $place_density
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+estimate_parasitics -placement
+check_constraints 4_1_global
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $build/4_1_global.odb

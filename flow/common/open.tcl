@@ -1,0 +1,81 @@
+# Session setup shared by the OpenROAD stages
+source [file dirname [info script]]/platform.tcl
+
+set design $::env(DESIGN)
+set level_dir $::env(LEVEL_DIR)
+set build $::env(BUILD_DIR)
+set macros $::env(MACROS)
+source $level_dir/settings.tcl
+
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# Liberty at the slow and the fast corner. Each macro has one view, which is read at both corners from
+# run-time copies under two library names, and its 10% derate is in the SDC.
+proc load_libraries {} {
+  global repair_flavors macros build
+
+  # The kit's files repeat these two warnings (output-pin timing groups, arcs missing at SS) thousands of times.
+  suppress_message STA 1111
+  suppress_message STA 1212
+  define_corners ss ff
+  file mkdir $build/views
+  foreach corner {ss ff} kit {SS FF} {
+    foreach flavor $repair_flavors {
+      foreach lib [cell_libs $kit $flavor] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach macro $macros {
+      set handle [open [macro_lib $macro]]
+      set text [read $handle]
+      close $handle
+      regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)" text
+      set handle [open $build/views/${macro}_$corner.lib w]
+      puts -nonewline $handle $text
+      close $handle
+      read_liberty -corner $corner $build/views/${macro}_$corner.lib
+    }
+  }
+}
+
+# A checkpoint of this level, with Liberty and wire parasitics
+proc open_checkpoint {name} {
+  global build platform_dir
+  read_db $build/$name
+  load_libraries
+  source $platform_dir/setRC.tcl
+}
+
+# A mode's SDC. A name in it that matches nothing is an error, not a warning.
+proc read_constraints {mode} {
+  global sdc_files
+  utl::teeStringBegin
+  read_sdc [dict get $sdc_files $mode]
+  set messages [utl::teeStringEnd]
+  foreach line [split $messages "\n"] {
+    if {[regexp {STA-\d+\].* not found} $line]} {
+      utl::error FLW 1 "[dict get $sdc_files $mode] names an object that does not exist: $line"
+    }
+  }
+}
+
+# Every endpoint constrained, every register clocked, no loop
+proc check_constraints {stage} {
+  global build
+  set clean [check_setup -verbose > $build/reports/${stage}_check_setup.txt]
+  set handle [open $build/reports/${stage}_check_setup.txt]
+  set text [read $handle]
+  close $handle
+  puts $text
+  if {[string trim $text] ne ""} {
+    utl::error FLW 2 "check_setup found unconstrained or unclocked timing at $stage"
+  }
+}
+
+# Cells that repair may use: SLVT too, and the hold buffers that the platform's list bars
+proc set_repair_cells {} {
+  global dont_use_cells
+  set_dont_use $dont_use_cells
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}

@@ -1,0 +1,32 @@
+# Placement: design repair, legal placement, setup repair at SS and hold repair at FF
+source [file dirname [info script]]/open.tcl
+open_checkpoint 4_1_global.odb
+read_constraints func
+
+# The flow leaves the scan enable free, so that the shift paths into SI are timed for hold here too.
+unset_case_analysis [get_ports $scan_enable]
+
+set_repair_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Timing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_place_drv.txt
+write_db $build/4_place.odb

@@ -1,0 +1,48 @@
+include = "signoff/iqp_top.limits.toml"
+design = "designs/iqp_top.json"
+patience = 4
+
+[files]
+synth = "build/iqp_top/1_synth.v"
+odb = "build/iqp_top/6_final.odb"
+gds = "build/iqp_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqp_top_shift.sdc"]
+
+# Hardened carrier partition, placed four times
+[[macro]]
+name = "iqp_carrier"
+lef = "build/iqp_carrier/views/iqp_carrier.lef"
+gds = "build/iqp_carrier/6_final.gds"
+lib = { slow = "build/iqp_carrier/views/iqp_carrier_SS.lib", typical = "build/iqp_carrier/views/iqp_carrier_TT.lib", fast = "build/iqp_carrier/views/iqp_carrier_FF.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "phy_rst_n"]
+reason = "asynchronous resets, released through a two-flop synchronizer in each domain"
+modes = ["func"]
