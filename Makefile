@@ -30,7 +30,7 @@ json_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv
 common_tcl := flow/common/platform.tcl flow/common/open.tcl
 signoff_sdc := /opt/signoff/sdc.tcl
 
-# Stages of one hardened level, synthesis to placement
+# Stages of one hardened level, synthesis to the clock tree
 # $(1): level name (make target prefix), $(2): its variable prefix
 define level_flow
 $(2)_RTL := $$(call json_field,$$($(2)_JSON)," ".join(d["files"]))
@@ -68,17 +68,28 @@ $$($(2)_BUILD)/4_place.hash: $$($(2)_BUILD)/4_1_global.odb FORCE
 $$($(2)_BUILD)/4_place.odb: $$($(2)_BUILD)/4_place.hash
 	$$($(2)_OPENROAD) -log $$(@D)/logs/4_place.log flow/common/place.tcl
 
+$$($(2)_BUILD)/5_cts.hash: $$($(2)_BUILD)/4_place.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/cts.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/5_cts.odb: $$($(2)_BUILD)/5_cts.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/5_cts.log flow/common/cts.tcl
+
+# Timing of a checkpoint in each mode, with the mode's own SDC
 $$($(2)_BUILD)/reports/4_place_%.hash: $$($(2)_BUILD)/4_place.odb FORCE
 	$$(call hash_inputs,$$< $(common_tcl) flow/common/report_timing.tcl $$($(2)_SETTINGS))
 $$($(2)_BUILD)/reports/4_place_%.txt: $$($(2)_BUILD)/reports/4_place_%.hash
 	MODE=$$* CHECKPOINT=4_place.odb $$($(2)_OPENROAD) -log $$(@D)/../logs/4_place_$$*.log flow/common/report_timing.tcl
+$$($(2)_BUILD)/reports/5_cts_%.hash: $$($(2)_BUILD)/5_cts.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/report_timing.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/reports/5_cts_%.txt: $$($(2)_BUILD)/reports/5_cts_%.hash
+	MODE=$$* CHECKPOINT=5_cts.odb $$($(2)_OPENROAD) -log $$(@D)/../logs/5_cts_$$*.log flow/common/report_timing.tcl
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-check
 $(1)-synth: $$($(2)_BUILD)/1_synth.v
 $(1)-floorplan: $$($(2)_BUILD)/2_floorplan.odb
 $(1)-pdn: $$($(2)_BUILD)/3_pdn.odb
 $(1)-global-place: $$($(2)_BUILD)/4_1_global.odb
 $(1)-place: $$($(2)_BUILD)/reports/4_place_func.txt $$($(2)_BUILD)/reports/4_place_shift.txt
+$(1)-cts: $$($(2)_BUILD)/reports/5_cts_func.txt $$($(2)_BUILD)/reports/5_cts_shift.txt
 
 # Floorplan and scan targets on the latest placed database (CHECKPOINT=4_place.odb after placement)
 $(1)-check: $$($(2)_BUILD)/4_1_global.odb

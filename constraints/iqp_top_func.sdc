@@ -63,8 +63,6 @@ set_output_delay {*}$phy_outside -max $phy_scan_delay [get_ports {scan_out[20]}]
 set_output_delay {*}$phy_outside -min 0 [get_ports {scan_out[20]}]
 set_input_delay {*}$core_outside -max $core_scan_delay [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$phy_outside -max $phy_scan_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$phy_outside -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # Both resets assert asynchronously and release through a synchronizer in their own domain. The wire to

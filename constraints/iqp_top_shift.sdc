@@ -50,8 +50,6 @@ set_output_delay {*}$core_outside -max $port_delay $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 set_input_delay {*}$phy_outside -max $port_delay [get_ports {scan_in[20]}]
 set_input_delay {*}$phy_outside -min 0 [get_ports {scan_in[20]}]
-set_input_delay {*}$phy_outside -max $port_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$phy_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$phy_outside -max $port_delay $phy_outputs
 set_output_delay {*}$phy_outside -min 0 $phy_outputs
 

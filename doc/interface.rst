@@ -174,10 +174,12 @@ A ``RATIO`` write with L of 0 or over 32, or M of 0, is ignored and sets the con
 unknown partition address also sets it.
 
 ``COEF_DATA`` and ``RATIO`` may only change while the resampler is disabled. A write to either while ``CTRL`` enable
-is 1 is consumed, changes nothing and sets the rejected-write flag, so the stream never stops behind it. After the
-resampler has been disabled, the FIR may still be reading the coefficient memory for the output in progress. A
-``COEF_DATA`` or ``RATIO`` write that arrives then waits, with ``tready`` low, until the last read is done (at most 16
-cycles), and is then carried out.
+is 1 is consumed, changes nothing (a rejected ``COEF_DATA`` does not move the half select, and a rejected ``RATIO``
+value is not checked) and sets the rejected-write flag, so the stream never stops behind it. After the resampler has
+been disabled, the FIR may still be reading the coefficient memory for the output in progress. A ``COEF_DATA`` or
+``RATIO`` write that arrives then waits, with ``tready`` low, until the last read is done (at most 16 cycles), and is
+then carried out. Writes to ``CTRL``, ``COEF_ADDR`` and ``FLAGS_CLEAR`` never wait. Unused bits of a register write
+are ignored.
 
 The partition's sticky flags leave it on ``status[3:0]`` and appear in the frame header:
 
@@ -238,9 +240,11 @@ A ``SCHED_DATA`` write goes to the shadow bank at ``SCHED_ADDR`` and advances ``
 0). Writes to unknown top addresses are ignored and set top flag 1. In revision A0, bits 7:4 of ``TOP_CTRL`` are
 ignored.
 
-Run and the bank swap take effect at the next frame start. While the walk is stopped, a swap takes effect at once.
-While a swap is pending, ``SCHED_DATA`` writes are discarded and set top flag 0, because they would otherwise land in
-the bank that is about to become active. A controller therefore waits at least 300 ``core_clk`` cycles (283 ns)
+Run and the bank swap take effect at the next frame start, provided the write is carried out before slot 252 of the
+current frame; a later write takes effect one frame later. While the walk is stopped, a swap takes effect at once, and
+a second swap written while one is pending counts as the same swap. While a swap is pending, ``SCHED_DATA`` writes are
+discarded, do not advance ``SCHED_ADDR``, and set top flag 0, because they would otherwise land in the bank that is
+about to become active. A controller therefore waits at least 300 ``core_clk`` cycles (283 ns)
 after a swap before it writes the next schedule. When run is cleared, the frame in progress is completed and no
 further frame starts.
 
@@ -414,7 +418,7 @@ Header word:
    * - 0
      - top flag 0: schedule write discarded
 
-Flags are sampled at the frame start. The fill-inside-a-block bit is set for a slot whose schedule entry names
+Flags and offsets are sampled at the frame start, in the cycle after slot 0's grant. The fill-inside-a-block bit is set for a slot whose schedule entry names
 carrier K, while K's word offset is not 0, and which carries fill. It is judged from the schedule entry itself,
 before any mute. In revision A0 it stays 0, because a block's words are always ready once its header word has gone.
 A receiver that sees it discards carrier K's blocks that the previous frame cut, and realigns from the offsets.
@@ -445,10 +449,17 @@ Reset behaviour
        write side starts the next frame only after the read side has reported that it is idle.
    * - ``phy_rst_n`` low
      - ``phy_valid`` and ``phy_sof`` fall at the first ``phy_clk`` edge, and frames in the FIFO are discarded. The
-       write side drops the frame that it is writing when it learns of the reset, and its next whole frame is the
-       first that the PHY adapter sees. Frame numbering goes on, so the header's count shows the gap.
+       write side drops the frame that it is writing when it learns of the reset, goes on making frames and drops
+       them until the read side is linked again, and its next whole frame after that is the first that the PHY
+       adapter sees. Frame numbering goes on, so the header's count shows the gap.
    * - both
      - as both rows above; the first frame after both resets have ended has count 0.
+
+After a core reset the walk starts no frame until the two sides of the output FIFO are linked again, so the frame
+with count 0 reaches the PHY adapter. The frame that the PHY side finishes after a core reset is the one that it is
+sending when it learns of the reset, at most 2 ``core_clk`` and 3 ``phy_clk`` cycles after ``core_rst_n`` falls. A
+frame that finds both FIFO frame slots full is dropped whole, which can only happen with ``phy_clk`` slower than
+specified.
 
 After any reset, every frame that reaches the PHY adapter is whole and its CRC is correct, and frames keep their
 order. The first stream word offered in the first cycle in which ``carK_tready`` is 1 after a reset is taken and

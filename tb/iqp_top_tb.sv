@@ -42,12 +42,12 @@ module iqp_top_tb;
   // Ports
   logic core_clk = 1'b0;
   logic phy_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic phy_rst_n = 1'b0;
-  logic [31:0] car_tdata [4];
-  logic car_tvalid [4];
-  logic car_tuser [4];
-  logic car_tlast [4];
+  logic core_rst_n = 1'b1;
+  logic phy_rst_n = 1'b1;
+  logic [31:0] car_tdata [4] = '{default: 0};
+  logic car_tvalid [4] = '{default: 0};
+  logic car_tuser [4] = '{default: 0};
+  logic car_tlast [4] = '{default: 0};
   logic car_tready [4];
   logic [127:0] phy_data;
   logic phy_valid;
@@ -90,20 +90,21 @@ module iqp_top_tb;
   );
 
   // Test data from tests/cases/top
-  logic [31:0] params [4 * 16];
-  logic [31:0] samples [4 * MAX_SAMPLES];
-  logic [31:0] expected [4 * MAX_WORDS];
-  logic [31:0] segments [4 * 2 * MAX_SEGMENTS];
-  logic [63:0] coefs [4 * 128];
+  logic [31:0] params [4 * 16] = '{default: 0};
+  logic [31:0] samples [4 * MAX_SAMPLES] = '{default: 0};
+  logic [31:0] expected [4 * MAX_WORDS] = '{default: 0};
+  logic [31:0] segments [4 * 2 * MAX_SEGMENTS] = '{default: 0};
+  logic [63:0] coefs [4 * 128] = '{default: 0};
+  logic [63:0] reconfig_coefs [4 * 128] = '{default: 0};
 
   string test_name;
   int unsigned seed = 1;
-  int unsigned random_state;
+  int unsigned random_state = 0;
   real core_period = 0.9434;
-  real phy_offset;
-  int errors;
+  real phy_offset = 1.0;
+  int errors = 0;
   int max_errors = 1;
-  bit verbose;
+  bit verbose = 0;
 
   // Small xorshift generator, so that runs repeat exactly for a seed
   function automatic int unsigned random_word();
@@ -137,7 +138,9 @@ module iqp_top_tb;
     end
   end
 
+  // The offset is drawn by the sequencer at time 0, so wait past that first
   initial begin
+    #0.001;
     #(phy_offset);
     forever begin
       #(PHY_PERIOD_NS / 2.0);
@@ -146,53 +149,66 @@ module iqp_top_tb;
   end
 
   // Frame and block tracking
-  int have_previous;
-  int previous_count;
-  int offset [4];
-  bit partial [4];
-  logic [31:0] block [4][7];
-  int match_position [4];
-  bit gap_once [4];
-  int gaps_allowed [4];
-  int gaps_taken [4];
-  int blocks_matched [4];
-  int epoch_block_start [4];
-  int epoch_block_stop [4];
-  int epoch_count;
-  int frame_words [4];
-  int frame_fills [4];
-  int frame_bank;
-  int frame_count;
+  int have_previous = 0;
+  int previous_count = 0;
+  int offset [4] = '{default: 0};
+  bit partial [4] = '{default: 0};
+  logic [31:0] block [4][7] = '{default: '{default: 0}};
+  int match_position [4] = '{default: 0};
+  int match_stop [4] = '{default: 0};
+  bit jump_pending [4] = '{default: 0};
+  int jump_start [4] = '{default: 0};
+  int jump_stop [4] = '{default: 0};
+  bit gap_once [4] = '{default: 0};
+  int gaps_allowed [4] = '{default: 0};
+  int gaps_taken [4] = '{default: 0};
+  int blocks_matched [4] = '{default: 0};
+  int epoch_block_start [4] = '{default: 0};
+  int epoch_block_stop [4] = '{default: 0};
+  int epoch_count = 0;
+  int frame_words [4] = '{default: 0};
+  int frame_fills [4] = '{default: 0};
+  int frame_bank = 0;
+  int frame_count = 0;
   bit core_pending = 1'b1;
-  bit phy_pending;
-  realtime core_reset_time;
+  bit phy_pending = 0;
+  int last_sof_count = -1;
+  int frames_cut = 0;
+  int old_frames = 0;
+  int resync_frames = 0;
+  int phy_reset_count = -1;
+  realtime core_reset_time = 0.0;
   realtime run_time = 1.0e9;
   real continuation_window_ns = 8 * PHY_PERIOD_NS;
-  logic [15:0] flag_expect;
-  logic [15:0] flag_moving;
-  int flag_deadline [16];
+  logic [15:0] flag_expect = '0;
+  logic [15:0] flag_moving = '0;
+  int flag_deadline [16] = '{default: 0};
 
-  // Schedules, in the bench's own copy of both banks
-  logic [2:0] bank_model [2][256];
-  logic [2:0] new_schedule [256];
-  int active_bank;
+  // Schedules, in the bench's own copy of both banks. A schedule written into the shadow bank is held apart until
+  // that bank is made active, because frames built from its old contents may still be on their way to the PHY.
+  logic [2:0] bank_model [2][256] = '{default: '{default: 0}};
+  logic [2:0] bank_next [2][256] = '{default: '{default: 0}};
+  bit bank_next_valid [2] = '{default: 0};
+  logic [2:0] new_schedule [256] = '{default: 0};
+  int active_bank = 0;
 
   // Carrier streams
-  logic [32:0] cfg_fifo [4 * CFG_DEPTH];
-  int cfg_head [4];
-  int cfg_tail [4];
-  int cfg_taken [4];
-  int cfg_pushed [4];
-  int sample_next [4];
-  int sample_stop [4];
-  int sample_after [4];
-  int samples_taken [4];
-  bit samples_on [4];
-  bit stream_stop [4];
-  int credit [4];
-  int stall_cycles [4];
-  bit mix_samples;
-  bit address_noise;
+  logic [32:0] cfg_fifo [4 * CFG_DEPTH] = '{default: 0};
+  int cfg_head [4] = '{default: 0};
+  int cfg_tail [4] = '{default: 0};
+  int cfg_taken [4] = '{default: 0};
+  int cfg_pushed [4] = '{default: 0};
+  int sample_next [4] = '{default: 0};
+  int sample_stop [4] = '{default: 0};
+  int sample_after [4] = '{default: 0};
+  bit samples_on [4] = '{default: 0};
+  bit stream_stop [4] = '{default: 0};
+  int credit [4] = '{default: 0};
+  int stall_cycles [4] = '{default: 0};
+  int longest_stall [4] = '{default: 0};
+  bit mix_samples = 0;
+  int pace_divider = 1;
+  bit address_noise = 0;
 
   always @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -205,15 +221,15 @@ module iqp_top_tb;
       if (taken && car_tuser[k]) begin
         cfg_taken[k]++;
       end
-      if (taken && !car_tuser[k]) begin
-        samples_taken[k]++;
-      end
       if (credit[k] < 4 * PACE_ONE) begin
-        credit[k] += int'(params[16 * k + 2]);
+        credit[k] += int'(params[16 * k + 2]) / pace_divider;
       end
 
       if (car_tvalid[k] && !car_tready[k] && core_rst_n) begin
         stall_cycles[k]++;
+        if (stall_cycles[k] > longest_stall[k]) begin
+          longest_stall[k] = stall_cycles[k];
+        end
         if (stall_cycles[k] == STALL_LIMIT) begin
           fail($sformatf("carrier %0d: tready low for %0d cycles with a word offered", k, STALL_LIMIT));
         end
@@ -296,13 +312,18 @@ module iqp_top_tb;
   task automatic segment_start(int k, int segment);
     int l;
     int m;
+    int start;
+    int w;
     l = int'(params[16 * k]);
     m = int'(params[16 * k + 1]);
+    // A full memory is loaded from a random address on, so that the address wraps
     if (segment == 0) begin
-      reg_write(k, COEF_ADDR, 32'd0, 1'b0);
-      for (int w = 0; w < 4 * l; w++) begin
+      start = l == 32 ? random_below(128) : 0;
+      reg_write(k, COEF_ADDR, 32'(start), 1'b0);
+      for (int i = 0; i < 4 * l; i++) begin
+        w = (start + i) % 128;
         reg_write(k, COEF_DATA, coefs[k * 128 + w][31:0], 1'b0);
-        reg_write(k, COEF_DATA, coefs[k * 128 + w][63:32], w == 4 * l - 1);
+        reg_write(k, COEF_DATA, coefs[k * 128 + w][63:32], i == 4 * l - 1);
       end
     end
     reg_write(k, RATIO, 32'(l) | (32'(m) << 8), 1'b0);
@@ -365,33 +386,55 @@ module iqp_top_tb;
 
   // Writes a whole schedule into the shadow bank through carrier k
   task automatic schedule_write(int k, int kind);
+    int start;
+    int w;
     for (int s = 0; s < 256; s++) begin
       new_schedule[s] = pattern_entry(kind, s);
     end
-    reg_write(k, SCHED_ADDR, 32'd0, 1'b0);
-    for (int w = 0; w < 128; w++) begin
-      reg_write(k, SCHED_DATA, {entry_bits(new_schedule[2 * w + 1]), entry_bits(new_schedule[2 * w])}, w == 127);
+    start = random_below(128);
+    if (verbose) begin
+      $display("%0.1f ns: schedule %0d into bank %0d from word %0d", $realtime, kind, 1 - active_bank, start);
+    end
+    reg_write(k, SCHED_ADDR, 32'(start), 1'b0);
+    for (int i = 0; i < 128; i++) begin
+      w = (start + i) % 128;
+      reg_write(k, SCHED_DATA, {entry_bits(new_schedule[2 * w + 1]), entry_bits(new_schedule[2 * w])}, i == 127);
     end
     for (int s = 0; s < 256; s++) begin
-      bank_model[1 - active_bank][s] = new_schedule[s];
+      bank_next[1 - active_bank][s] = new_schedule[s];
+    end
+    bank_next_valid[1 - active_bank] = 1'b1;
+  endtask
+
+  task automatic bank_activate(int bank);
+    active_bank = bank;
+    if (bank_next_valid[bank]) begin
+      for (int s = 0; s < 256; s++) begin
+        bank_model[bank][s] = bank_next[bank][s];
+      end
+      bank_next_valid[bank] = 1'b0;
     end
   endtask
 
   // PHY adapter
-  logic [31:0] frame [256];
-  int entry_count;
-  bit collecting;
+  logic [31:0] frame [256] = '{default: 0};
+  int entry_count = 0;
+  bit collecting = 0;
   bit idle_seen = 1'b1;
-  int phy_reset_edges;
-  realtime sof_time;
-  realtime sof_times [1024];
-  int frames_checked;
+  int phy_reset_edges = 0;
+  realtime sof_time = 0.0;
+  realtime sof_times [1024] = '{default: 0};
+  int frames_checked = 0;
 
   always @(posedge phy_clk) begin
     if (!phy_rst_n) begin
       phy_reset_edges++;
       if (phy_reset_edges >= 2 && (phy_valid !== 1'b0 || phy_sof !== 1'b0 || phy_data !== '0)) begin
-        fail("PHY outputs not idle after the first phy_clk edge of phy_rst_n");
+        fail($sformatf("PHY outputs not idle at phy_clk edge %0d of phy_rst_n: phy_valid %b phy_sof %b phy_data %h",
+                       phy_reset_edges - 1, phy_valid, phy_sof, phy_data));
+      end
+      if (collecting) begin
+        frames_cut++;
       end
       collecting = 1'b0;
       idle_seen = 1'b1;
@@ -420,6 +463,7 @@ module iqp_top_tb;
           collecting = 1'b1;
           entry_count = 0;
           sof_time = $realtime;
+          last_sof_count = int'(phy_data[31:28]);
         end else if (phy_sof !== 1'b0) begin
           fail("phy_sof unknown");
         end else if (!collecting) begin
@@ -458,37 +502,45 @@ module iqp_top_tb;
     flag_deadline[index] = frames;
   endtask
 
+  function automatic bit block_is(int k, int position);
+    for (int w = 0; w < 7; w++) begin
+      if (block[k][w] !== expected[k * MAX_WORDS + 7 * position + w]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The next expected block; after a disable, the first block of the new segment; after a drop, any later block
   task automatic block_done(int k);
     int base;
     int found;
-    bit same;
+    int elsewhere;
     found = -1;
-    for (int position = match_position[k]; position < epoch_block_stop[k]; position++) begin
-      same = 1'b1;
-      for (int w = 0; w < 7; w++) begin
-        if (block[k][w] !== expected[k * MAX_WORDS + 7 * position + w]) begin
-          same = 1'b0;
+    if (match_position[k] < match_stop[k] && block_is(k, match_position[k])) begin
+      found = match_position[k];
+    end else if (jump_pending[k] && block_is(k, jump_start[k])) begin
+      found = jump_start[k];
+      match_stop[k] = jump_stop[k];
+      jump_pending[k] = 1'b0;
+    end else if (gap_once[k] || gaps_allowed[k] > 0) begin
+      for (int position = match_position[k] + 1; position < match_stop[k] && found < 0; position++) begin
+        if (block_is(k, position)) begin
+          found = position;
         end
       end
-      if (same) begin
-        found = position;
-        break;
-      end
-      if (!gap_once[k] && gaps_allowed[k] == 0) begin
-        break;
+      if (found >= 0) begin
+        gaps_taken[k]++;
+        if (!gap_once[k]) begin
+          gaps_allowed[k]--;
+        end
       end
     end
+
     if (found < 0) begin
-      int elsewhere;
       elsewhere = -1;
       for (int position = 0; position < int'(params[16 * k + 6]) && elsewhere < 0; position++) begin
-        same = 1'b1;
-        for (int w = 0; w < 7; w++) begin
-          if (block[k][w] !== expected[k * MAX_WORDS + 7 * position + w]) begin
-            same = 1'b0;
-          end
-        end
-        if (same) begin
+        if (block_is(k, position)) begin
           elsewhere = position;
         end
       end
@@ -502,12 +554,6 @@ module iqp_top_tb;
                      expected[base + 3], expected[base + 4], expected[base + 5], expected[base + 6],
                      gap_once[k] || gaps_allowed[k] > 0 ? " or a later one" : ""));
       return;
-    end
-    if (found != match_position[k]) begin
-      gaps_taken[k]++;
-      if (!gap_once[k]) begin
-        gaps_allowed[k]--;
-      end
     end
     match_position[k] = found + 1;
     gap_once[k] = 1'b0;
@@ -557,18 +603,25 @@ module iqp_top_tb;
       if (sof_time < run_time + 256.0 * core_period) begin
         fail($sformatf("frame %0d: frame arrived before run was written after a core reset", frame_count));
       end
+      if (verbose) begin
+        $display("first frame %0.1f cycles after run was taken", (sof_time - run_time) / core_period);
+      end
       for (int c = 0; c < 4; c++) begin
         offset[c] = 0;
         partial[c] = 1'b0;
         match_position[c] = epoch_block_start[c];
+        match_stop[c] = epoch_block_stop[c];
         gap_once[c] = 1'b0;
       end
       epoch_count++;
       core_pending = 1'b0;
       phy_pending = 1'b0;
     end else if (phy_pending) begin
-      if (have_previous != 0 && count == previous_count) begin
-        fail($sformatf("frame %0d: frame count %0d repeats after a phy reset", frame_count, count));
+      // The frame being written when the reset arrived is dropped, so at least one count is skipped, and numbering
+      // goes on, so a 100 ns reset costs only a few counts.
+      if (phy_reset_count >= 0 && ((count - phy_reset_count + 16) % 16 < 2 || (count - phy_reset_count + 16) % 16 > 5)) begin
+        fail($sformatf("frame %0d: count %0d after a phy reset, and count %0d had started at the PHY before it",
+                       frame_count, count, phy_reset_count));
       end
       for (int c = 0; c < 4; c++) begin
         offset[c] = offsets[c];
@@ -576,30 +629,32 @@ module iqp_top_tb;
         gap_once[c] = 1'b1;
       end
       phy_pending = 1'b0;
+      resync_frames++;
     end else if (!continuation) begin
       fail($sformatf("frame %0d: header %08x, expected count %0d and offsets %0d %0d %0d %0d", frame_count, header,
                      (previous_count + 1) % 16, offset[0], offset[1], offset[2], offset[3]));
     end
     old_frame = core_pending;
+    if (old_frame) begin
+      old_frames++;
+    end
     have_previous = 1;
     previous_count = count;
 
     // Flags, bank and the fill-inside-a-block bits
     for (int b = 0; b < 16 && !old_frame; b++) begin
-      begin
-        if (flag_moving[b]) begin
-          if (header[b] == flag_expect[b]) begin
-            flag_moving[b] = 1'b0;
-          end else begin
-            flag_deadline[b]--;
-            if (flag_deadline[b] <= 0) begin
-              fail($sformatf("frame %0d: header bit %0d still %b (header %08x)", frame_count, b, header[b], header));
-            end
+      if (flag_moving[b]) begin
+        if (header[b] == flag_expect[b]) begin
+          flag_moving[b] = 1'b0;
+        end else begin
+          flag_deadline[b]--;
+          if (flag_deadline[b] <= 0) begin
+            fail($sformatf("frame %0d: header bit %0d still %b (header %08x)", frame_count, b, header[b], header));
           end
-        end else if (header[b] !== flag_expect[b]) begin
-          fail($sformatf("frame %0d: header bit %0d is %b, expected %b (header %08x)", frame_count, b, header[b],
-                         flag_expect[b], header));
         end
+      end else if (header[b] !== flag_expect[b]) begin
+        fail($sformatf("frame %0d: header bit %0d is %b, expected %b (header %08x)", frame_count, b, header[b],
+                       flag_expect[b], header));
       end
     end
     frame_bank = int'(header[FLAG_BANK]);
@@ -642,9 +697,9 @@ module iqp_top_tb;
   endtask
 
   // Core reset checks on the carrier ports
-  int core_reset_edges;
+  int core_reset_edges = 0;
   int core_release_edges = 100;
-  bit tready_known;
+  bit tready_known = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -693,34 +748,8 @@ module iqp_top_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  task automatic wait_blocks(int count, real timeout_ns);
-    realtime limit;
-    bit done;
-    limit = $realtime + timeout_ns;
-    done = 1'b0;
-    while (!done) begin
-      @(negedge core_clk);
-      done = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        if (blocks_matched[k] < count) begin
-          done = 1'b0;
-        end
-      end
-      if ($realtime > limit) begin
-        fail($sformatf("timeout: blocks matched %0d %0d %0d %0d, want %0d", blocks_matched[0], blocks_matched[1],
-                       blocks_matched[2], blocks_matched[3], count));
-        done = 1'b1;
-      end
-    end
-  endtask
-
   function automatic logic [31:0] top_ctrl(bit run, bit swap);
-    logic [31:0] data;
-    data = 32'(random_word()) & 32'hffff_ff0c;
-    data[0] = run;
-    data[1] = swap;
-    data[7:4] = 4'd0;
-    return data;
+    return {30'd0, swap, run};
   endfunction
 
   task automatic run_write(int k, bit run);
@@ -735,19 +764,21 @@ module iqp_top_tb;
   task automatic swap_stopped(int k);
     reg_write(k, TOP_CTRL, top_ctrl(1'b0, 1'b1));
     wait_cfg(k);
-    active_bank = 1 - active_bank;
+    bank_activate(1 - active_bank);
     flag_expect[FLAG_BANK] = 1'(active_bank);
   endtask
 
   task automatic power_on();
+    // Both resets fall just after time 0, so the synchronizers see the asynchronous assertion
     phy_offset = random_real(0.05, 2.8);
+    #0.01;
     core_rst_n = 1'b0;
     phy_rst_n = 1'b0;
     core_reset_time = 0.0;
     core_pending = 1'b1;
     flag_expect = '0;
     flag_moving = '0;
-    active_bank = 0;
+    bank_activate(0);
     for (int k = 0; k < 4; k++) begin
       stream_abort(k);
     end
@@ -794,23 +825,34 @@ module iqp_top_tb;
   endtask
 
   // Time of the next reset: anywhere in a frame, or close to the points where a frame crosses to phy_clk
-  task automatic reset_point();
+  // Each zone is swept in even steps over the run, with a random phase inside each step.
+  task automatic reset_point(int index, int total);
     realtime base;
     realtime target;
     real frame_ns;
-    int zone;
-    wait_frames(1);
+    real position;
+    int steps;
     base = sof_time;
     frame_ns = 256.0 * core_period;
-    zone = random_below(3);
-    case (zone)
-      0: target = base + frame_ns + random_real(0.0, frame_ns);
-      1: target = base + 2.0 * frame_ns - random_real(0.0, 48.0 * core_period);
-      default: target = base + frame_ns + 64.0 * PHY_PERIOD_NS + random_real(-12.0, 12.0) * core_period;
+    steps = (total + 2) / 3;
+    position = (real'(index / 3) + random_real(0.0, 1.0)) / real'(steps);
+    case (index % 3)
+      0: target = base + frame_ns * (1.0 + position);
+      1: target = base + 2.0 * frame_ns - 48.0 * core_period * position;
+      default: target = base + frame_ns + 64.0 * PHY_PERIOD_NS + (24.0 * position - 12.0) * core_period;
     endcase
+    while (target < $realtime + 2.0) begin
+      target += frame_ns;
+    end
     if (target > $realtime) begin
       #(target - $realtime);
     end
+  endtask
+
+  task automatic phy_reset_assert();
+    phy_rst_n = 1'b0;
+    phy_pending = 1'b1;
+    phy_reset_count = core_pending ? -1 : last_sof_count;
   endtask
 
   task automatic core_reset_cycle(int segment, bit with_phy);
@@ -821,8 +863,7 @@ module iqp_top_tb;
       phy_shift = 0.0;
     end
     if (phy_shift < 0.0) begin
-      phy_rst_n = 1'b0;
-      phy_pending = 1'b1;
+      phy_reset_assert();
       #(-phy_shift);
     end
     core_rst_n = 1'b0;
@@ -831,18 +872,16 @@ module iqp_top_tb;
     run_time = 1.0e9;
     flag_expect = '0;
     flag_moving = '0;
-    active_bank = 0;
+    bank_activate(0);
     if (with_phy && phy_shift == 0.0) begin
-      phy_rst_n = 1'b0;
-      phy_pending = 1'b1;
+      phy_reset_assert();
     end
     fork
       begin
         if (with_phy) begin
           if (phy_shift > 0.0) begin
             #(phy_shift);
-            phy_rst_n = 1'b0;
-            phy_pending = 1'b1;
+            phy_reset_assert();
           end
           #(RESET_NS);
           phy_rst_n = 1'b1;
@@ -878,6 +917,26 @@ module iqp_top_tb;
     run_write(top_carrier, 1'b1);
   endtask
 
+  task automatic wait_phy_traffic(int snapshot [4], real timeout_ns);
+    realtime limit;
+    bit done;
+    limit = $realtime + timeout_ns;
+    done = 1'b0;
+    while (!done) begin
+      @(negedge core_clk);
+      done = !phy_pending;
+      for (int k = 0; k < 4; k++) begin
+        if (blocks_matched[k] == snapshot[k]) begin
+          done = 1'b0;
+        end
+      end
+      if ($realtime > limit) begin
+        fail("timeout: no blocks from every carrier after a phy reset");
+        done = 1'b1;
+      end
+    end
+  endtask
+
   task automatic wait_epoch_blocks(int epoch, int count, real timeout_ns);
     realtime limit;
     bit done;
@@ -910,15 +969,14 @@ module iqp_top_tb;
     first = 3;
     frames = frames_checked - 1 - first;
     cycles = (sof_times[frames_checked - 1] - sof_times[first]) / (core_period * frames);
-    $display("FIGURE cycles_per_frame %0d", int'(cycles + 0.5));
-    if (int'(cycles + 0.5) > 256) begin
+    $display("FIGURE cycles_per_frame %0d", int'(cycles));
+    if (int'(cycles) > 256) begin
       fail($sformatf("%0.2f cycles per frame", cycles));
     end
     final_checks(30);
   endtask
 
   task automatic test_consecutive();
-    int backlog;
     start_traffic(0, SCHED_RUN, 1'b0, 1'b1, 1200.0);
     wait_frames(1, 3000.0);
     if (frame_fills[0] != 0 || frame_words[0] != 100) begin
@@ -979,43 +1037,68 @@ module iqp_top_tb;
     final_checks(30);
   endtask
 
+  // Swap request at a given point of a frame, counted from the last frame start seen at the PHY
+  task automatic swap_at(int k, int cycles);
+    wait_frames(1, 3000.0);
+    #(sof_time + real'(256 + cycles) * core_period - $realtime);
+    @(negedge core_clk);
+    reg_write(k, TOP_CTRL, top_ctrl(1'b1, 1'b1));
+    bank_activate(1 - active_bank);
+    flag_change(FLAG_BANK, 1'(active_bank), 3);
+    if (verbose) begin
+      $display("%0.1f ns: swap request, bank %0d next", $realtime, active_bank);
+    end
+  endtask
+
   task automatic test_swap();
+    int kinds [4];
+    kinds = '{SCHED_SWAP_C, SCHED_DENSE, SCHED_SWAP_B, SCHED_EVEN};
     start_traffic(1, SCHED_EVEN, 1'b0, 1'b1);
     wait_frames(2, 3000.0);
     schedule_write(1, SCHED_SWAP_B);
     wait_cfg(1);
-    wait_frames(1, 3000.0);
 
-    // Swap early in a frame, then writes that must be discarded while it is pending
-    wait_ns(20.0 * core_period);
-    reg_write(1, TOP_CTRL, top_ctrl(1'b1, 1'b1));
+    // Writes right behind the swap request are discarded, and the bank about to become active keeps its schedule
+    swap_at(1, 20);
     reg_write(1, SCHED_ADDR, 32'd5, 1'b0);
     for (int w = 0; w < 4; w++) begin
       reg_write(1, SCHED_DATA, 32'h0007_0007, w == 3);
     end
-    active_bank = 1 - active_bank;
-    flag_change(FLAG_BANK, 1'(active_bank), 3);
     flag_change(FLAG_DISCARDED, 1'b1, 3);
-    wait_cfg(1);
-    wait_frames(4, 3000.0);
-
-    // Writes well after the swap land in the new shadow bank
-    schedule_write(1, SCHED_SWAP_C);
-    wait_cfg(1);
-    reg_write(1, TOP_CTRL, top_ctrl(1'b1, 1'b1));
-    active_bank = 1 - active_bank;
-    flag_change(FLAG_BANK, 1'(active_bank), 3);
     wait_cfg(1);
     wait_frames(3, 3000.0);
     reg_write(1, TOP_FLAGS_CLEAR, 32'h1);
     flag_change(FLAG_DISCARDED, 1'b0, 3);
-    wait_frames(4, 3000.0);
+    wait_cfg(1);
+    wait_frames(2, 3000.0);
+
+    // A schedule written 300 cycles after a swap request lands, wherever the request fell in the frame
+    for (int e = 0; e < 4; e++) begin
+      schedule_write(1, kinds[e]);
+      wait_cfg(1);
+      swap_at(1, 20 + 64 * e);
+      wait_cfg(1);
+      wait_cycles(300);
+    end
+    schedule_write(1, SCHED_SWAP_C);
+    wait_cfg(1);
+    swap_at(1, 100);
+    wait_cfg(1);
+    wait_frames(3, 3000.0);
     final_checks(30);
   endtask
 
   task automatic test_reserved();
     start_traffic(0, SCHED_RESERVED, 1'b0, 1'b1, 1200.0);
-    wait_frames(8, 4000.0);
+
+    // Carriers 0 and 1 have a backlog throughout, so each of their slots carries a word
+    for (int f = 0; f < 8; f++) begin
+      wait_frames(1, 3000.0);
+      if (frame_fills[0] != 0 || frame_fills[1] != 0) begin
+        fail($sformatf("frame %0d: fill in %0d slots of carrier 0 and %0d of carrier 1 while both have blocks waiting",
+                       frame_count, frame_fills[0], frame_fills[1]));
+      end
+    end
     final_checks(30);
   endtask
 
@@ -1053,35 +1136,93 @@ module iqp_top_tb;
     final_checks(30);
   endtask
 
+  // Disable, then at once new coefficients, bad and new ratios, and the samples of the last segment
+  task automatic reconfigure(int k);
+    int segment;
+    int l;
+    int m;
+    segment = int'(params[16 * k + 4]);
+    l = int'(params[16 * k + 8]);
+    m = int'(params[16 * k + 9]);
+    samples_on[k] = 1'b0;
+    reg_write(k, CTRL, 32'd0, 1'b0);
+    if (k == 0) begin
+      reg_write(k, COEF_DATA, 32'hdead_beef, 1'b0);
+    end
+    if (k == 1) begin
+      reg_write(k, RATIO, 32'h0000_0100, 1'b0);
+      reg_write(k, RATIO, 32'h0000_0121, 1'b0);
+      reg_write(k, RATIO, 32'h0000_0005, 1'b0);
+    end
+    reg_write(k, COEF_ADDR, params[16 * k + 10], 1'b0);
+    for (int i = 0; i < int'(params[16 * k + 11]); i++) begin
+      reg_write(k, COEF_DATA, reconfig_coefs[k * 128 + i][31:0], 1'b0);
+      reg_write(k, COEF_DATA, reconfig_coefs[k * 128 + i][63:32], 1'b0);
+    end
+    reg_write(k, RATIO, 32'(l) | (32'(m) << 8), 1'b0);
+    reg_write(k, CTRL, 32'd1, 1'b1);
+    sample_after[k] = cfg_tail[k];
+    sample_next[k] = int'(segments[k * 2 * MAX_SEGMENTS + 2 * segment]);
+    sample_stop[k] = int'(segments[k * 2 * MAX_SEGMENTS + 2 * segment + 2]);
+    jump_start[k] = int'(segments[k * 2 * MAX_SEGMENTS + 2 * segment + 1]);
+    jump_stop[k] = int'(segments[k * 2 * MAX_SEGMENTS + 2 * segment + 3]);
+    jump_pending[k] = 1'b1;
+    samples_on[k] = 1'b1;
+  endtask
+
+  task automatic test_reconfig();
+    int segment;
+    start_traffic(0, SCHED_EVEN, 1'b0, 1'b1);
+    wait_frames(2, 3000.0);
+    for (int k = 0; k < 4; k++) begin
+      reconfigure(k);
+    end
+    flag_change(FLAG_ERROR + 1, 1'b1, 4);
+    flag_change(3, 1'b1, 10);
+    for (int k = 0; k < 4; k++) begin
+      wait_cfg(k);
+    end
+
+    // Clear the flags once the extreme samples of carrier 3 have been through the FIR
+    segment = int'(params[16 * 3 + 4]);
+    while (sample_next[3] < int'(segments[3 * 2 * MAX_SEGMENTS + 2 * segment]) + 48) begin
+      wait_cycles(16);
+    end
+    wait_frames(2, 3000.0);
+    reg_write(1, FLAGS_CLEAR, 32'h2);
+    reg_write(3, FLAGS_CLEAR, 32'h8);
+    flag_change(FLAG_ERROR + 1, 1'b0, 3);
+    flag_change(3, 1'b0, 3);
+    wait_frames(5, 3000.0);
+    for (int k = 0; k < 4; k++) begin
+      if (jump_pending[k] || match_position[k] < jump_start[k] + 6) begin
+        fail($sformatf("carrier %0d: %0d blocks after the new coefficients", k,
+                       jump_pending[k] ? 0 : match_position[k] - jump_start[k]));
+      end
+    end
+    final_checks(20);
+  endtask
+
   task automatic test_resets(bit core, bit phy, int cycles);
     start_traffic(random_below(4), SCHED_EVEN, 1'b1, 1'b1);
     wait_frames(2, 3000.0);
     for (int r = 1; r <= cycles; r++) begin
       int snapshot [4];
-      reset_point();
+      reset_point(r - 1, cycles);
       if (verbose) begin
         $display("reset %0d at %0.3f ns", r, $realtime);
       end
       if (core) begin
-        core_reset_cycle(r, phy);
+        core_reset_cycle(1 + (r - 1) % (int'(params[4]) - 1), phy);
         wait_epoch_blocks(r + 1, 2, 4000.0);
       end else begin
         for (int k = 0; k < 4; k++) begin
           snapshot[k] = blocks_matched[k];
         end
-        phy_rst_n = 1'b0;
-        phy_pending = 1'b1;
+        phy_reset_assert();
         #(RESET_NS);
         phy_rst_n = 1'b1;
-        wait_frames(1, 3000.0);
-        if (phy_pending) begin
-          fail("no frame after a phy reset");
-        end
-        for (int k = 0; k < 4; k++) begin
-          if (blocks_matched[k] == snapshot[k]) begin
-            wait_frames(1, 3000.0);
-          end
-        end
+        wait_phy_traffic(snapshot, 3000.0);
       end
     end
     wait_frames(2, 3000.0);
@@ -1119,8 +1260,11 @@ module iqp_top_tb;
     for (int k = 0; k < 4; k++) begin
       $readmemh($sformatf("tests/cases/top/car%0d_samples.hex", k), samples, k * MAX_SAMPLES, k * MAX_SAMPLES + int'(params[16 * k + 5]) - 1);
       $readmemh($sformatf("tests/cases/top/car%0d_blocks.hex", k), expected, k * MAX_WORDS, k * MAX_WORDS + 7 * int'(params[16 * k + 6]) - 1);
-      $readmemh($sformatf("tests/cases/top/car%0d_segments.hex", k), segments, k * 2 * MAX_SEGMENTS, k * 2 * MAX_SEGMENTS + 2 * int'(params[16 * k + 4]) + 1);
+      $readmemh($sformatf("tests/cases/top/car%0d_segments.hex", k), segments, k * 2 * MAX_SEGMENTS,
+                k * 2 * MAX_SEGMENTS + 2 * int'(params[16 * k + 4]) + 3);
       $readmemh($sformatf("tests/cases/top/car%0d_coefs.hex", k), coefs, k * 128, k * 128 + int'(params[16 * k + 3]) - 1);
+      $readmemh($sformatf("tests/cases/top/car%0d_reconfig.hex", k), reconfig_coefs, k * 128,
+                k * 128 + int'(params[16 * k + 11]) - 1);
     end
     for (int k = 0; k < 4; k++) begin
       car_tvalid[k] = 1'b0;
@@ -1139,18 +1283,20 @@ module iqp_top_tb;
       "swap": test_swap();
       "reserved": test_reserved();
       "flags": test_flags();
+      "reconfig": test_reconfig();
       "core_reset": begin
-        resets = 12;
+        resets = 40;
         void'($value$plusargs("resets=%d", resets));
         test_resets(1'b1, 1'b0, resets);
       end
       "phy_reset": begin
-        resets = 16;
+        resets = 45;
+        pace_divider = 2;
         void'($value$plusargs("resets=%d", resets));
         test_resets(1'b0, 1'b1, resets);
       end
       "both_resets": begin
-        resets = 10;
+        resets = 24;
         void'($value$plusargs("resets=%d", resets));
         test_resets(1'b1, 1'b1, resets);
       end
@@ -1160,6 +1306,10 @@ module iqp_top_tb;
     if (errors == 0) begin
       $display("frames %0d, blocks %0d %0d %0d %0d, time %0.1f ns", frames_checked, blocks_matched[0], blocks_matched[1],
                blocks_matched[2], blocks_matched[3], $realtime);
+      $display("resets %0d, frames cut %0d, old frames finished after a core reset %0d, frames after a phy reset %0d",
+               resets, frames_cut, old_frames, resync_frames);
+      $display("longest tready low with a word offered: %0d %0d %0d %0d cycles", longest_stall[0], longest_stall[1],
+               longest_stall[2], longest_stall[3]);
       $display("BENCH PASS");
     end
     $finish;

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/taps12
+build=build/bench_carrier/taps12
 mkdir -p "$build"
 sed -E 's/(parameter[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*)16\b/\112/' \
   rtl/carrier/iqp_carrier.sv > "$build/iqp_carrier.sv"

@@ -20,6 +20,15 @@ proc snap {value pitch {offset 0}} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
+# A hard blockage over each macro and its keep-out ring, where tapcell also cuts the rows
+proc keep_out {name} {
+  global macro_keepout
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set ring [ord::microns_to_dbu $macro_keepout]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
+}
+
 # Global placement keeps out of this strip, and hold buffers may still be legalized into it.
 proc hold_strip {x_low y_low x_high y_high} {
   set strip [odb::dbBlockage_create [ord::get_db_block] \
@@ -58,6 +67,7 @@ hold_strip [expr {$fifo_east + $macro_keepout}] [expr {$core_top - $fifo_height 
 
 foreach name [list $coef $fifo_north $fifo_south] {
   [$block findInst $name] setPlacementStatus FIRM
+  keep_out $name
 }
 
 # Pins on M4, spread over a stretch of one edge (fractions of the die height, south to north)
@@ -77,24 +87,30 @@ proc spread_pins {side names low high} {
     incr index
   }
 }
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
+
+# Ports whose names match a pattern, in bit order
+proc ports {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      set bit [expr {[regexp {\[(\d+)\]$} $name -> index] ? $index : 0}]
+      lappend found [list $name $bit]
+    }
   }
-  return $bits
+  return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
 }
 
 # West edge: the stream in the middle, one scan chain's pins in each quarter
-spread_pins west {scan_in[0] scan_out[0]} 0.10 0.14
-spread_pins west {scan_in[1] scan_out[1]} 0.22 0.26
-spread_pins west [concat [bus s_tdata 32] s_tvalid s_tuser s_tlast s_tready scan_en] 0.30 0.70
-spread_pins west {scan_in[2] scan_out[2]} 0.74 0.78
-spread_pins west {scan_in[3] scan_out[3]} 0.86 0.90
+spread_pins west [ports {scan_*\[0\]}] 0.10 0.14
+spread_pins west [ports {scan_*\[1\]}] 0.22 0.26
+spread_pins west [concat [ports s_tdata*] [ports s_tvalid] [ports s_tuser] [ports s_tlast] [ports s_tready] [ports scan_en]] 0.30 0.70
+spread_pins west [ports {scan_*\[2\]}] 0.74 0.78
+spread_pins west [ports {scan_*\[3\]}] 0.86 0.90
 
 # East edge: the clock at mid-height between the word pins, configuration north, flags and reset south
-spread_pins east {core_clk} 0.50 0.50
-spread_pins east [concat [lrange [bus word_data 32] 0 15] word_ready] 0.32 0.48
-spread_pins east [concat word_grant [lrange [bus word_data 32] 16 31]] 0.52 0.68
-spread_pins east [concat cfg_ready cfg_valid [bus cfg_addr 8] [bus cfg_data 32]] 0.72 0.97
-spread_pins east [concat rst_n [bus status 4]] 0.05 0.25
+spread_pins east [ports core_clk] 0.50 0.50
+spread_pins east [concat [lrange [ports word_data*] 0 15] [ports word_ready]] 0.32 0.48
+spread_pins east [concat [ports word_grant] [lrange [ports word_data*] 16 31]] 0.52 0.68
+spread_pins east [concat [ports cfg_ready] [ports cfg_valid] [ports cfg_addr*] [ports cfg_data*]] 0.72 0.97
+spread_pins east [concat [ports rst_n] [ports status*]] 0.05 0.25

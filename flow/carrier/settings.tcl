@@ -8,13 +8,25 @@ set sdc_files {
 set scan_enable scan_en
 set clock_port core_clk
 
-# Floorplan: 2000 sites by 267 rows, 108.0 x 72.09 um, in a die with a 0.54 um margin
-set core_sites 2000
-set core_rows 267
+# Floorplan: 1950 sites by 261 rows, 105.30 x 70.47 um, in a die with a 0.54 um margin
+set core_sites 1950
+set core_rows 261
 set core_margin 0.540
 set utilization_target 54.0
 set macro_edge_rule 14.0
 set pin_layer M4
+set pin_sides {
+  west {s_* scan_*}
+  east {word_* cfg_* status* core_clk rst_n}
+}
+set macro_pin_sides {fakeram7_128x64 west fakeregfile_128x64 east}
+
+# Utilization band (percent) that the check holds each checkpoint to, before the tree and repair
+# buffers that take the end of the flow to the target
+set utilization_band {
+  4_1_global {48.0 54.0}
+  4_place {49.0 55.0}
+}
 
 # Keep-out rings around macros (no rows), and a strip on each macro's pin edge that global placement
 # leaves free for the hold buffers of the SRAM inputs
@@ -27,8 +39,16 @@ set strap_pitch 5.400
 # Placement
 set place_density 0.64
 set hold_margin 5
+set hold_guarded_ports {word_grant}
+
+# Clock tree: LVT buffers, leaf clusters of about 20 flops
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 20
 
 # Scan: four chains on core_clk, scan_in[j] to scan_out[j]
+set scan_chains 4
 set scan_domains {core_clk {0 1 2 3}}
 set scan_in_port scan_in
 set scan_out_port scan_out

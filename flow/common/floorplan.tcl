@@ -9,6 +9,11 @@ foreach lef $cell_lefs {
 foreach macro $macros {
   read_lef [macro_lef $macro]
 }
+if {[info exists blocks]} {
+  foreach name $blocks {
+    read_lef $block_views/$name.lef
+  }
+}
 load_libraries
 read_verilog $build/1_synth.v
 link_design $design

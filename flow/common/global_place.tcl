@@ -1,10 +1,7 @@
-# Global placement, then the scan chains
+# Global placement, then the scan chains and a first legal placement
 source [file dirname [info script]]/open.tcl
 open_checkpoint 3_pdn.odb
 read_constraints func
-
-# The flow leaves the scan enable free, so that the shift paths into SI are timed for hold here too.
-unset_case_analysis [get_ports $scan_enable]
 
 set_repair_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -18,8 +15,14 @@ global_placement -timing_driven -density $place_density
 
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Legal now, so that the checks after this stage see every cell in a row
+detailed_placement
 estimate_parasitics -placement
 check_constraints 4_1_global
+
+# Supplies of the new cells
+global_connect
+
 report_design_area
 report_worst_slack -max
 report_tns

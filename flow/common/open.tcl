@@ -13,7 +13,7 @@ file mkdir $build/reports
 # Liberty at the slow and the fast corner. Each macro has one view, which is read at both corners from
 # run-time copies under two library names, and its 10% derate is in the SDC.
 proc load_libraries {} {
-  global repair_flavors macros build
+  global repair_flavors macros build blocks block_views
 
   # The kit's files repeat these two warnings (output-pin timing groups, arcs missing at SS) thousands of times.
   suppress_message STA 1111
@@ -36,6 +36,13 @@ proc load_libraries {} {
       close $handle
       read_liberty -corner $corner $build/views/${macro}_$corner.lib
     }
+
+    # Hardened partitions placed at this level, by their own views
+    if {[info exists blocks]} {
+      foreach name $blocks {
+        read_liberty -corner $corner $block_views/${name}_$kit.lib
+      }
+    }
   }
 }
 
@@ -45,6 +52,21 @@ proc open_checkpoint {name} {
   read_db $build/$name
   load_libraries
   source $platform_dir/setRC.tcl
+
+  # The platform prices clock wires at 51 ohm/um, and the tree runs mostly on M5, which has 19.
+  set_wire_rc -clock -layer M5
+}
+
+# Whether the clock port drives a built tree rather than the registers themselves
+proc tree_built {} {
+  global clock_port
+  set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # A mode's SDC. A name in it that matches nothing is an error, not a warning.
@@ -78,4 +100,46 @@ proc set_repair_cells {} {
   global dont_use_cells
   set_dont_use $dont_use_cells
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
+
+# The clock port behind a flop's clock pin, through buffers, inverters and clock gates
+proc clock_port_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master_name] || [string match INV* $master_name] || [string match CKINV* $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Hold repair, kept off the nets of the ports named in hold_guarded_ports. A hold buffer there would
+# slow every path behind the port, so the short paths get their buffers after its first gates.
+proc repair_hold {} {
+  global hold_margin hold_guarded_ports
+  set guarded {}
+  foreach name $hold_guarded_ports {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    lappend guarded [get_nets [$net getName]]
+  }
+  set_dont_touch $guarded
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_touch $guarded
 }

@@ -3,25 +3,28 @@ source [file dirname [info script]]/open.tcl
 open_checkpoint 4_1_global.odb
 read_constraints func
 
-# The flow leaves the scan enable free, so that the shift paths into SI are timed for hold here too.
-unset_case_analysis [get_ports $scan_enable]
-
 set_repair_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout
+# Slew, capacitance and fanout. The scan enable is a constant in both modes, which repair would leave
+# unbuffered, so its case analysis is lifted for this step. SI paths stay timed in the functional mode.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 estimate_parasitics -placement
 
 # Timing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Supplies of the new cells
+global_connect
 
 # Reports
 report_design_area

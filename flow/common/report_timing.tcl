@@ -3,8 +3,22 @@ source [file dirname [info script]]/open.tcl
 set mode $::env(MODE)
 set stage [file rootname $::env(CHECKPOINT)]
 open_checkpoint $::env(CHECKPOINT)
+
+# After the tree, clocks are propagated and port budgets count from the tree's mean arrival.
+set ::clock_tree_built [tree_built]
 read_constraints $mode
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which leaves the gated
+# registers untimed in shift. This report holds only the flops' SE pins at 1 instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $scan_enable]
+  set scan_pins [get_pins -of_objects [get_cells -filter "ref_name == $scan_flop" *] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_pins
+}
 
 set report $build/reports/${stage}_$mode.txt
 set summary {}
@@ -22,3 +36,8 @@ report_checks -corner ss -path_delay max -group_path_count 20 -format end >> $re
 report_checks -corner ss -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $report
 report_checks -corner ff -path_delay min -group_path_count 20 -format end >> $report
 report_checks -corner ff -path_delay min -group_path_count 3 -digits 1 >> $report
+if {$::clock_tree_built} {
+  report_clock_latency >> $report
+  report_clock_skew -setup >> $report
+  report_clock_skew -hold >> $report
+}

@@ -4,34 +4,6 @@
 # QN, so every stage inverts the shifted data.
 set block [ord::get_db_block]
 
-# The clock port behind a flop's clock pin, through buffers, inverters and clock gates
-proc clock_port_of {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match BUF* $master_name] || [string match INV* $master_name] || [string match CKINV* $master_name]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc net_of_port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set net [$bterm getNet]

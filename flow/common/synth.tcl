@@ -6,7 +6,7 @@ set top $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set period $::env(CLOCK_PERIOD_PS)
 
-# Liberty: SS, LVT and RVT, macros and clock gates as black boxes
+# Liberty: SS, LVT and RVT, macros, hardened blocks and clock gates as black boxes
 set synth_libs {}
 foreach flavor $synth_flavors {
   lappend synth_libs {*}[cell_libs SS $flavor]
@@ -16,6 +16,11 @@ foreach lib $synth_libs {
 }
 foreach macro $::env(MACROS) {
   read_liberty -lib [macro_lib $macro]
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty -lib $lib
+  }
 }
 
 # RTL, in the order of the design's file list

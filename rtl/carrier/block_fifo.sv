@@ -36,6 +36,7 @@ module block_fifo (
   logic [1:0]  buffer_count;
   logic [1:0]  buffer_read;
   logic [1:0]  buffer_write;
+  logic [31:0] buffer_head;
   logic        buffered;
   logic        next_valid;
   logic [31:0] next_data;
@@ -46,7 +47,7 @@ module block_fifo (
     next_position = (position == 2'd2) ? 2'd0 : position + 2'd1;
   endfunction
 
-  // Slot pointers carry a wrap bit: equal is empty, 64 apart is full
+  // Full when 64 slots are held, the pointers carrying a wrap bit
   assign full = write_slot == {~read_slot[6], read_slot[5:0]};
 
   // Write side
@@ -147,12 +148,20 @@ module block_fifo (
     end
   end
 
+  always_comb begin
+    case (buffer_read)
+      2'd0: buffer_head = buffer[0];
+      2'd1: buffer_head = buffer[1];
+      default: buffer_head = buffer[2];
+    endcase
+  end
+
   // Head
-  // word_grant arrives late in the cycle and reaches only the head and the two buffer counters, through the last
-  // mux in front of each.
+  // word_grant arrives late in the cycle, so it only chooses between values prepared without it, for the head and
+  // for the read position and count of the buffer.
   assign buffered = buffer_count != 2'd0;
   assign next_valid = buffered | arriving;
-  assign next_data = buffered ? buffer[buffer_read] : (arriving ? arriving_data[31:0] : 32'h0000_0000);
+  assign next_data = buffered ? buffer_head : (arriving ? arriving_data[31:0] : 32'h0000_0000);
   assign head_load = word_grant | ~word_ready;
   assign advance = head_load & next_valid;
 

@@ -41,7 +41,8 @@ module carry_save_tree #(
       localparam int ABOVE = rows_at(level - 1);
       localparam int TRIPLES = ABOVE / 3;
 
-      // Full adders on each group of three; carries out of the top column are dropped (modulo 2^WIDTH)
+      // Full adders on each group of three rows
+      // A carry out of the top column is dropped, so the rows add up modulo 2^WIDTH.
       for (genvar t = 0; t < TRIPLES; t++) begin : g_triple
         logic [WIDTH-1:0] a;
         logic [WIDTH-1:0] b;

@@ -1,7 +1,7 @@
-// Block floating-point compressor. Each I/Q pair from the FIR is registered, written into one of twelve pair slots
-// and checked against every exponent, so the twelfth pair of a block settles the shared exponent. In the next cycle
-// all 24 values are shifted to 9-bit mantissas into the output store, which holds the block for the packer while the
-// pair slots fill with the next block. A cycle with enable low discards the partial block.
+// Block floating-point compressor. Each I/Q pair from the FIR is registered, checked against every exponent and
+// written into one of twelve pair slots, and the twelfth pair of a block settles the shared exponent. In the next
+// cycle all 24 values are shifted to 9-bit mantissas into the output store, which holds the block for the packer
+// while the pair slots fill with the next block. A cycle with enable low discards the partial block.
 module compressor (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,9 +32,9 @@ module compressor (
   logic [215:0] mantissas;
   logic         store_clk;
 
-  // Exponents from 0 to 6 at which a value fits, bit e for exponent e
-  // Truncation toward zero lets a negative value reach -257 * 2^e + 1, one step of 2^e below what a floor allows,
-  // so -32768 fits at e = 7 with mantissa -256. Every value fits at e = 7.
+  // Exponents at which a value fits
+  // Truncation toward zero lets a negative value go down to -257 * 2^e + 1 rather than -256 * 2^e. Every value fits
+  // at e = 7, where -32768 gives -256.
   function automatic logic [6:0] value_fits(input logic signed [15:0] value);
     for (int e = 0; e < 7; e++) begin
       value_fits[e] = (value > -(257 <<< e)) && (value < (256 <<< e));
@@ -154,6 +154,10 @@ module compressor (
     end
   end
 
-  store_free: assert property (@(posedge clk) disable iff (!rst_n) !(take && last_pair) || !block_valid || block_ready);
+  always_ff @(posedge clk) begin
+    if (rst_n && take && last_pair) begin
+      store_free: assert (!block_valid || block_ready);
+    end
+  end
 
 endmodule

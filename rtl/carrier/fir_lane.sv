@@ -1,9 +1,7 @@
-// One multiply lane of the FIR: a coefficient times the I and the Q sample, each left as a sum and a carry row.
-// The coefficient is radix-4 Booth recoded once for both products, and each product's nine partial-product rows go
-// through a carry-save tree. Every partial product is written with its sign bit inverted and without sign extension,
-// so the two rows of a product add up to the product plus PRODUCT_OFFSET (2^16 * 21845) and are never negative.
-// Because of that the 32-bit rows need no extension, and fir_mac removes the offsets through its accumulator's
-// start value.
+// One multiply lane of the FIR: a coefficient times the I and the Q sample, each product left as a sum row and a carry
+// row. The coefficient is radix-4 Booth recoded once for both products, and each product's nine partial-product rows
+// go through a carry-save tree. We write every partial product with its sign bit inverted and without sign extension,
+// which adds 2^16 * 21845 to the product, so the rows are never negative and their sum stays below 2^32.
 module fir_lane (
   input  logic [15:0] coefficient,
   input  logic [31:0] sample,
@@ -34,7 +32,7 @@ module fir_lane (
     assign negative[i] = high;
   end
 
-  // Partial-product rows of one sample: digit rows 0 to 7, and the two's complement increments in row 8
+  // Partial-product rows of one sample, with the increments of the negative digits in row 8
   function automatic logic [8:0][31:0] partial_products(
     input logic [15:0] multiplicand,
     input logic [7:0]  one,

@@ -72,7 +72,6 @@ module fir_mac #(
   logic [15:0]            result_q;
 
   // Coefficient memory
-  // Configuration writes only come while coef_busy is 0, when no read is issued, so they never collide.
   iqp_sram_sp_128x64 u_coefficients (
     .clk        (clk),
     .enable     (coef_read | coef_write),
@@ -82,7 +81,9 @@ module fir_mac #(
     .read_data  (read_data)
   );
 
-  assign coef_busy = enable | coef_read | memory_valid | multiply_valid | reduce_valid | add_valid | round_valid;
+  // Reads stop and every valid bit clears in the cycle in which enable falls, so a configuration write may follow
+  // at once.
+  assign coef_busy = enable;
 
   // Pipeline valids, cleared on disable
   always_ff @(posedge clk) begin
@@ -125,6 +126,8 @@ module fir_mac #(
     );
   end
 
+  // Product registers
+  // They load every cycle, like the total registers below, and only the valid bits say when they hold a result.
   always_ff @(posedge clk) begin
     product_i_sum <= lane_i_sum;
     product_i_carry <= lane_i_carry;
@@ -193,7 +196,7 @@ module fir_mac #(
   assign result_q = clip_q ? {total_q[TOTAL_WIDTH-1], {15{~total_q[TOTAL_WIDTH-1]}}} : total_q[15:0];
 
   always_ff @(posedge clk) begin
-    if (round_valid && enable) begin
+    if (round_valid) begin
       fir_data <= {result_q, result_i};
     end
   end

@@ -1,8 +1,8 @@
 // Front end of the polyphase resampler: the sample history, the phase accumulator and the read sequence for fir_mac.
 // After each output the accumulator becomes acc = p + M, and one input is taken for every L that it holds, so the
-// next output is due with phase p = acc once acc < L. An output reads its four coefficient words on four consecutive
-// cycles and, one cycle behind each word, the matching group of TAPS/4 history taps into tap_data. The history
-// therefore only shifts before the first group is read or together with the last one.
+// next output is due with phase p = acc once acc < L. An output reads its four coefficient words on consecutive
+// cycles and, one cycle behind each word, the matching group of TAPS/4 history taps into tap_data, so the history
+// may only shift before the first group is read or together with the last one.
 module resampler #(
   parameter int TAPS = 16
 ) (
@@ -54,6 +54,7 @@ module resampler #(
   assign sample_ready = ~enable | (~acc_minus_l[9] & ~issue_active);
   assign take = enable & sample_valid & sample_ready;
   assign start = enable & ~issue_active & (acc_minus_l[9] | (take & acc_minus_2l[9]));
+  // The phase is below L, so five bits hold it, and L = 32 adds nothing in them.
   assign start_phase = acc_minus_l[9] ? acc_minus_l[4:0] + ratio_l[4:0] : acc_minus_l[4:0];
 
   // Accumulator update

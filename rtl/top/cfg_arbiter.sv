@@ -1,8 +1,8 @@
 // Forwarded top writes and the top registers.
-// The four partitions' forwarded writes are taken round-robin, at most one a cycle, into a request register, and
-// the request register carries out the write in the next cycle. A SCHED_DATA write can only reach the schedule
-// SRAM in a free cycle of the walk, so it may sit in the request register for one extra cycle; cfg_ready is held
-// low in that cycle so the register is never overwritten.
+// The four partitions' forwarded writes are taken round-robin, at most one a cycle, into a request register, which
+// carries out the write in the next cycle. A SCHED_DATA write can only reach the schedule SRAM in a free cycle of
+// the walk, so it may sit in the request register for one extra cycle. cfg_ready is held low in that cycle, so the
+// request register is never overwritten.
 module cfg_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -44,9 +44,9 @@ module cfg_arbiter (
   end
 
   // Round-robin choice for the next cycle
-  // A partition is left out in the cycle after one of its writes is taken: it needs two stream words per write,
-  // so it cannot offer the next one that soon. A SCHED_DATA write taken while the next cycle belongs to the walk
-  // will wait there, so nothing is taken in that cycle.
+  // A partition whose write was just taken is left out for one cycle, because it cannot offer its next write that
+  // soon. A SCHED_DATA write taken just before a walk cycle waits in the request register, so nothing is taken in
+  // the walk cycle.
   logic [1:0] last;
   logic [3:0] eligible;
   logic [3:0] choice;

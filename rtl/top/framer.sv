@@ -19,25 +19,26 @@ module framer (
   output logic [7:0]       frame_slot
 );
 
-  // CRC-32 over one 32-bit word, bytes least significant first: next = M * (crc ^ word), reflected polynomial
-  // 0xEDB88320. Row i of M lists the bits of crc ^ word that feed next bit i.
-  function automatic logic [31:0][31:0] crc_rows();
-    logic [31:0] column;
-    logic [31:0][31:0] rows;
-    rows = '0;
+  // One 32-bit word of CRC-32, its bytes taken least significant first, gives next = M * (crc ^ word) for the
+  // reflected polynomial 0xEDB88320. Bits 32i+31 to 32i of CRC_MATRIX mark the bits of crc ^ word that feed bit i
+  // of next.
+  function automatic logic [1023:0] crc_matrix();
+    logic [31:0]   column;
+    logic [1023:0] matrix;
+    matrix = '0;
     for (int j = 0; j < 32; j++) begin
       column = 32'd1 << j;
       for (int step = 0; step < 32; step++) begin
         column = column[0] ? (column >> 1) ^ 32'hEDB8_8320 : column >> 1;
       end
       for (int i = 0; i < 32; i++) begin
-        rows[i][j] = column[i];
+        matrix[32 * i + j] = column[i];
       end
     end
-    return rows;
+    return matrix;
   endfunction
 
-  localparam logic [31:0][31:0] CRC_ROWS = crc_rows();
+  localparam logic [1023:0] CRC_MATRIX = crc_matrix();
 
   // Slot stage after the grant
   logic [7:0] slot_p1;
@@ -61,21 +62,16 @@ module framer (
 
   // Header
   logic [3:0]  frame_count;
+  logic [3:0]  overflow;
+  logic [3:0]  error;
+  logic        saturation;
   logic [31:0] header;
 
-  always_comb begin
-    header = '0;
-    header[31:28] = frame_count;
-    for (int k = 0; k < 4; k++) begin
-      header[16 + 3 * k +: 3] = word_offset[k];
-      header[12 + k] = fill_inside[k];
-      header[8 + k] = status[k][0];
-      header[4 + k] = status[k][1] | status[k][2];
-    end
-    header[3] = status[0][3] | status[1][3] | status[2][3] | status[3][3];
-    header[2] = bank_p1;
-    header[1:0] = top_flags;
-  end
+  assign overflow = {status[3][0], status[2][0], status[1][0], status[0][0]};
+  assign error = {status[3][1] | status[3][2], status[2][1] | status[2][2], status[1][1] | status[1][2],
+                  status[0][1] | status[0][2]};
+  assign saturation = status[3][3] | status[2][3] | status[1][3] | status[0][3];
+  assign header = {frame_count, word_offset, fill_inside, overflow, error, saturation, bank_p1, top_flags};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,7 +107,7 @@ module framer (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
-      crc[i] <= ^(crc_input & CRC_ROWS[i]);
+      crc[i] <= ^(crc_input & CRC_MATRIX[32 * i +: 32]);
     end
   end
 

@@ -35,9 +35,10 @@ module iqp_top (
 );
 
   // Resets
-  // The core reset passes one more register here and another inside each partition.
+  // The synchronized core reset is registered once here for the top's units and the partitions, and each partition
+  // registers it once more.
   logic core_sync_rst_n;
-  logic partition_rst_n;
+  logic top_rst_n;
   logic phy_sync_rst_n;
 
   iqp_reset_sync u_core_reset_sync (
@@ -47,7 +48,7 @@ module iqp_top (
   );
 
   always_ff @(posedge core_clk) begin
-    partition_rst_n <= core_sync_rst_n;
+    top_rst_n <= core_sync_rst_n;
   end
 
   iqp_reset_sync u_phy_reset_sync (
@@ -68,16 +69,19 @@ module iqp_top (
   assign tuser[0] = car0_tuser;
   assign tlast[0] = car0_tlast;
   assign car0_tready = tready[0];
+
   assign tdata[1] = car1_tdata;
   assign tvalid[1] = car1_tvalid;
   assign tuser[1] = car1_tuser;
   assign tlast[1] = car1_tlast;
   assign car1_tready = tready[1];
+
   assign tdata[2] = car2_tdata;
   assign tvalid[2] = car2_tvalid;
   assign tuser[2] = car2_tuser;
   assign tlast[2] = car2_tlast;
   assign car2_tready = tready[2];
+
   assign tdata[3] = car3_tdata;
   assign tvalid[3] = car3_tvalid;
   assign tuser[3] = car3_tuser;
@@ -96,7 +100,7 @@ module iqp_top (
 
   iqp_carrier u_car0 (
     .core_clk   (core_clk),
-    .rst_n      (partition_rst_n),
+    .rst_n      (top_rst_n),
     .s_tdata    (tdata[0]),
     .s_tvalid   (tvalid[0]),
     .s_tuser    (tuser[0]),
@@ -117,7 +121,7 @@ module iqp_top (
 
   iqp_carrier u_car1 (
     .core_clk   (core_clk),
-    .rst_n      (partition_rst_n),
+    .rst_n      (top_rst_n),
     .s_tdata    (tdata[1]),
     .s_tvalid   (tvalid[1]),
     .s_tuser    (tuser[1]),
@@ -138,7 +142,7 @@ module iqp_top (
 
   iqp_carrier u_car2 (
     .core_clk   (core_clk),
-    .rst_n      (partition_rst_n),
+    .rst_n      (top_rst_n),
     .s_tdata    (tdata[2]),
     .s_tvalid   (tvalid[2]),
     .s_tuser    (tuser[2]),
@@ -159,7 +163,7 @@ module iqp_top (
 
   iqp_carrier u_car3 (
     .core_clk   (core_clk),
-    .rst_n      (partition_rst_n),
+    .rst_n      (top_rst_n),
     .s_tdata    (tdata[3]),
     .s_tvalid   (tvalid[3]),
     .s_tuser    (tuser[3]),
@@ -193,7 +197,7 @@ module iqp_top (
 
   cfg_arbiter u_cfg_arbiter (
     .clk              (core_clk),
-    .rst_n            (partition_rst_n),
+    .rst_n            (top_rst_n),
     .cfg_valid        (cfg_valid),
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
@@ -218,7 +222,7 @@ module iqp_top (
 
   slot_schedule u_slot_schedule (
     .clk              (core_clk),
-    .rst_n            (partition_rst_n),
+    .rst_n            (top_rst_n),
     .run              (run),
     .swap_request     (swap_request),
     .output_ready     (output_ready),
@@ -242,7 +246,7 @@ module iqp_top (
 
   slot_arbiter u_slot_arbiter (
     .clk          (core_clk),
-    .rst_n        (partition_rst_n),
+    .rst_n        (top_rst_n),
     .slot_sel     (slot_sel),
     .raw_sel      (raw_sel),
     .word_ready   (word_ready),
@@ -261,7 +265,7 @@ module iqp_top (
 
   framer u_framer (
     .clk          (core_clk),
-    .rst_n        (partition_rst_n),
+    .rst_n        (top_rst_n),
     .grant_slot   (grant_slot),
     .grant_active (grant_active),
     .grant_bank   (grant_bank),
@@ -283,7 +287,7 @@ module iqp_top (
 
   out_fifo u_out_fifo (
     .core_clk     (core_clk),
-    .core_rst_n   (partition_rst_n),
+    .core_rst_n   (top_rst_n),
     .phy_clk      (phy_clk),
     .phy_rst_n    (phy_sync_rst_n),
     .frame_word   (frame_word),

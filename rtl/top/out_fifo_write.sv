@@ -55,29 +55,27 @@ module out_fifo_write (
   assign slot_free = 2'(write_count - read_count) < 2'd2;
 
   // Link
-  // write_up rises only after the read side is idle and out of reset, and after write_gray has held zero for
-  // two cycles, so the read side never sees the new write_up with an old count. It falls in a core reset and
-  // when the read side reports a reset, or drops its read_up while the link is up.
+  // write_up rises only once the read side is idle and out of reset and write_gray is back at zero. The read side
+  // starts a frame at least one phy_clk cycle after it links on write_up, which leaves more than 3 ns for the new
+  // count to arrive. write_up falls in a core reset and when the read side reports a phy reset. read_reset stays
+  // set until the read side has seen write_up low, so even a short phy reset is seen here.
   logic linked;
-  logic settled;
   logic break_link;
 
-  assign break_link = write_up && (read_reset || (linked && !read_up));
+  assign break_link = write_up && read_reset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_up <= 1'b0;
       linked <= 1'b0;
-      settled <= 1'b0;
       output_ready <= 1'b0;
     end else begin
-      settled <= !write_up && !read_up && !read_reset && write_gray == 2'b00;
       if (break_link) begin
         write_up <= 1'b0;
         linked <= 1'b0;
       end else if (write_up) begin
         linked <= linked || read_up;
-      end else if (settled && !read_up && !read_reset) begin
+      end else if (!read_up && !read_reset && write_gray == 2'b00) begin
         write_up <= 1'b1;
       end
       if (linked) begin

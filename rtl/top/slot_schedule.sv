@@ -22,7 +22,7 @@ module slot_schedule (
 );
 
   // Slot counters
-  // fetch_slot is the slot whose entries are being read; grant_slot is the slot that slot_sel holds, three later.
+  // fetch_slot is the slot whose entries are being read, and grant_slot the slot that slot_sel holds, three later.
   logic [7:0] fetch_slot;
 
   always_ff @(posedge clk) begin
@@ -135,17 +135,25 @@ module slot_schedule (
   end
 
   // Carrier select
-  // slot_sel feeds the grant loop and raw_sel the fill check. Both are kept as separate registers, because
-  // revision B1 gates the D input of slot_sel alone.
-  (* keep *) logic [3:0] slot_sel_q;
-  (* keep *) logic [3:0] raw_sel_q;
+  // slot_sel feeds the grant loop and raw_sel the fill check. Both registers are marked keep so that synthesis
+  // does not merge them, because revision B1 gates the D input of slot_sel alone.
+  logic [3:0] slot_sel_q;
+  logic [3:0] raw_sel_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_sel_q <= '0;
-      raw_sel_q <= '0;
     end else begin
       slot_sel_q <= entry_sel;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_sel_q <= '0;
+    end else begin
       raw_sel_q <= entry_sel;
     end
   end

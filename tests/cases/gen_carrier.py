@@ -20,13 +20,17 @@ GRANT = 0x3
 CFG_READY = 0x4
 RESET = 0x5
 PHASE = 0x6
+STALL = 0x7
 END = 0xF
+
+NO_LIMIT = 0xFFFF
 
 # Grant modes
 GRANT_OFF = 0
 GRANT_ALWAYS = 1
 GRANT_PERIODIC = 2
 GRANT_RANDOM = 3
+GRANT_RAW = 0x10
 
 # Expected entry kinds, digit 10 of each 11-digit entry
 EXPECT_WORD = 0x0
@@ -90,17 +94,30 @@ class Case:
     def cfg_ready(self, mode, longest=0):
         self.stimulus.append((CFG_READY, 0, (longest << 8) | mode))
 
+    def stall_limit(self, cycles=NO_LIMIT):
+        """Longest wait allowed for each following stream word."""
+        self.stimulus.append((STALL, 0, cycles))
+
     def reset(self, earliest, span):
         self.stimulus.append((RESET, 0, (span << 16) | earliest))
 
     # building blocks
 
-    def program(self, l, mm, phases, enable=True, address_high=0):
+    def program(self, l, mm, phases, enable=True, address_high=0, start=0, interleave=False):
+        """Coefficients, ratio and enable; words before address 0 (from start on) are noise."""
         words = m.coefficient_words(phases, self.taps)
         if self.taps == 12:
             # Field 3 is not read at 12 taps, so it carries noise here.
             words = [word | (self.random.getrandbits(16) << 48) for word in words]
-        writes = m.coefficient_writes(words)
+        if start:
+            words = [self.random.getrandbits(64) for _ in range(m.COEF_WORDS - start)] + words
+        writes = m.coefficient_writes(words, start)
+        if interleave:
+            # Other writes between the two halves of a word leave the half select alone.
+            others = [(m.RATIO, m.ratio_data(l, mm)), (m.FLAGS_CLEAR, 0), (m.CTRL, 0),
+                      (0x100 | self.random.getrandbits(8), self.random.getrandbits(32))]
+            for position in sorted(self.random.sample(range(len(words)), min(3, len(words))), reverse=True):
+                writes.insert(2 + 2 * position, self.random.choice(others))
         writes += [(m.RATIO, m.ratio_data(l, mm))]
         if enable:
             writes += [(m.CTRL, 1)]
@@ -191,7 +208,10 @@ def workload(taps):
     case.grant(GRANT_ALWAYS)
     case.cfg_ready(1)
     case.program(1, 1, case.coefficients(1, "lowpass"))
-    case.stream(12 * 200)
+    case.stream(12)
+    case.stall_limit(3)
+    case.stream(12 * 200 - 12)
+    case.check(0, 0xF)
     return case
 
 
@@ -199,17 +219,41 @@ def ratios(taps):
     case = Case("ratios", taps, 200 + taps)
     case.grant(GRANT_RANDOM, 60)
     case.cfg_ready(1)
-    plan = [(2, 1, 60), (4, 3, 60), (1, 3, 130), (32, 255, 300), (5, 7, 80), (1, 1, 40)]
+    plan = [(2, 1, 60), (4, 3, 60), (32, 1, 5), (1, 3, 130), (32, 255, 300), (3, 3, 40), (7, 255, 900), (5, 7, 80),
+            (1, 1, 40)]
     for index, (l, mm, count) in enumerate(plan):
         phases = case.coefficients(l)
+        last = index == len(plan) - 1
         if index:
             # Coefficient writes follow the disable at once, while the FIR may still read.
+            # COEF_ADDR and FLAGS_CLEAR never wait, and COEF_DATA waits at most 16 cycles.
+            case.stall_limit(20)
             case.config([(m.CTRL, 0)])
-        case.program(l, mm, phases, address_high=case.random.getrandbits(23) if index % 2 else 0)
-        last = index == len(plan) - 1
+            case.stall_limit(3)
+            case.config([(m.COEF_ADDR, 0), (m.FLAGS_CLEAR, 0)])
+            case.stall_limit(20)
+        case.program(l, mm, phases, enable=False, address_high=case.random.getrandbits(23) if index % 2 else 0,
+                     start=125 if last else 0, interleave=True)
+        case.stall_limit()
+        case.stream(4)
+        # A disabled resampler takes every sample at once.
+        case.stall_limit(0)
+        case.stream(20)
+        case.stall_limit()
+        case.config([(m.CTRL, 1)])
+        # At high ratios one input makes many outputs, and those not yet started at a disable are lost
+        # too. Inputs taken into the stream buffers wait their turn, so the stream pauses long enough
+        # for four inputs' outputs.
+        drain = 0 if l <= 2 * mm else 16 * -(-l // mm) + 64
         count = count if last else case.samples_before_disable(l, mm, count)
         case.stream(count)
-    case.check_model(0xE)
+        if not last:
+            # A disable and enable back to back, with outputs in flight, restarts the count and history.
+            case.idle(drain)
+            case.config([(m.CTRL, 0), (m.CTRL, 1)])
+            case.stream(case.samples_before_disable(l, mm, max(30 * mm // l, 2)))
+            case.idle(drain)
+    case.check_model()
     return case
 
 
@@ -223,10 +267,11 @@ def grants(taps):
     for off, period in ((900, 6), (1300, 7), (700, 5), (1100, 7)):
         case.grant(GRANT_OFF, 0, off)
         case.stream(int(off / gap) + 8, gap)
-        case.grant(GRANT_ALWAYS)
+        case.grant(GRANT_ALWAYS | GRANT_RAW)
         case.stream(40, gap)
         case.grant(GRANT_PERIODIC, period)
         case.stream(180, gap)
+    case.check(0, 0xF)
     return case
 
 
@@ -235,7 +280,11 @@ def overflow(taps):
     case.cfg_ready(1)
     case.grant(GRANT_ALWAYS)
     case.program(1, 1, case.coefficients(1))
-    case.stream(12 * 20)
+    case.stream(12)
+    # A full block FIFO drops blocks and never holds back the stream.
+    case.stall_limit(3)
+    case.stream(12 * 19)
+    case.check(0, 0xF)
     stop = int(5000 / 0.9434)
     case.grant(GRANT_OFF, 0, stop)
     case.stream(12 * 95)
@@ -246,6 +295,18 @@ def overflow(taps):
     case.config([(m.FLAGS_CLEAR, m.FLAG_OVERFLOW)])
     case.check(0, 0xF)
     case.stream(12 * 10)
+
+    # Full FIFO with one block freed at a time, at a phase that steps through the block period,
+    # so that room appears while an incoming block is being dropped.
+    case.grant(GRANT_OFF)
+    case.stream(12 * 70)
+    for _ in range(24):
+        case.stream(85)
+        case.idle(case.random.randint(0, 3))
+        case.grant(GRANT_ALWAYS, 0, 7)
+    case.grant(GRANT_ALWAYS)
+    case.stream(12 * 10)
+    case.check(m.FLAG_OVERFLOW, m.FLAG_OVERFLOW)
     return case
 
 
@@ -256,10 +317,13 @@ def coefwrite(taps):
     case.program(1, 1, case.coefficients(1))
     case.stream(12 * 6 + 3)
     case.check(0, 0xE)
+    # Rejected writes are consumed at once, so ratio 1 keeps taking a sample every 4 cycles.
+    case.stall_limit(3)
     case.config([(m.COEF_ADDR, 2), (m.COEF_DATA, 0x7FFF_7FFF)])
     case.stream(5)
     case.config([(m.COEF_DATA, 0x7FFF_7FFF), (m.RATIO, m.ratio_data(2, 1))])
     case.stream(12 * 4)
+    case.stall_limit()
     case.check_model(0xE)
     case.config([(m.FLAGS_CLEAR, m.FLAG_REJECTED)])
     case.check(0, 0xE)
@@ -274,7 +338,7 @@ def coefwrite(taps):
 
 def config(taps):
     case = Case("config", taps, 600 + taps)
-    case.grant(GRANT_RANDOM, 70)
+    case.grant(GRANT_RANDOM | GRANT_RAW, 70)
     case.cfg_ready(3, 40)
     case.program(1, 1, case.coefficients(1))
     rand = case.random
@@ -283,7 +347,9 @@ def config(taps):
         data = rand.getrandbits(32)
         packet = m.config_packet([(address, data)], rand.getrandbits(23) if rand.random() < 0.5 else 0)
         case.word(packet[0])
-        case.stream(rand.choice([0, 0, 1, 3]))
+        # tlast on a sample word is ignored
+        for word in case.samples(rand.choice([0, 0, 1, 3])):
+            case.word(m.StreamWord(word.data, 0, rand.getrandbits(1)))
         case.word(packet[1])
         case.stream(rand.randint(0, 6))
     case.config([(0x100 | rand.getrandbits(8), rand.getrandbits(32)) for _ in range(12)])
@@ -305,11 +371,27 @@ def config(taps):
         case.stream(3)
         case.check(0, 0xE)
 
+    # Each flag is cleared by its own bit alone
+    case.config([(0x7F, 0), (m.RATIO, m.ratio_data(2, 1))])
+    case.stream(4)
+    case.check_model()
+    case.config([(m.FLAGS_CLEAR, 0xF & ~m.FLAG_CONFIG)])
+    case.check(m.FLAG_CONFIG, 0xF)
+    case.config([(m.FLAGS_CLEAR, m.FLAG_CONFIG), (m.COEF_DATA, 0)])
+    case.check(m.FLAG_REJECTED, 0xF)
+    case.config([(m.FLAGS_CLEAR, 0xF & ~m.FLAG_REJECTED)])
+    case.check(m.FLAG_REJECTED, 0xF)
+    case.config([(m.FLAGS_CLEAR, m.FLAG_REJECTED)])
+    case.check(0, 0xF)
+
     # Forwarded writes with the packet ended on an address word in between
     case.config([(0x1A5, 0x1234_5678), (0x1A6, 0x9ABC_DEF0)])
     case.words([m.StreamWord(0x1A7, 1, 1)])
     case.config([(0x1A8, 0x0F0F_0F0F)])
     case.stream(case.samples_before_disable(1, 1, 20))
+    case.check_model()
+    case.config([(m.FLAGS_CLEAR, m.FLAG_CONFIG)])
+    case.check(0, 0xF)
 
     # Bad ratios while disabled
     case.config([(m.CTRL, 0)])
@@ -318,8 +400,20 @@ def config(taps):
         case.check_model(0xE)
         case.config([(m.FLAGS_CLEAR, m.FLAG_CONFIG)])
     case.check(0, 0xE)
-    case.config([(m.RATIO, m.ratio_data(1, 1)), (m.CTRL, 1)])
+
+    # Unused register bits are ignored
+    words = m.coefficient_words(case.coefficients(2), taps)
+    writes = [(m.COEF_ADDR, 0xFFFF_FF80)]
+    for word in words:
+        writes += [(m.COEF_DATA, word & 0xFFFF_FFFF), (m.COEF_DATA, word >> 32)]
+    writes += [(m.RATIO, m.ratio_data(2, 3) | 0xFFFF_00C0), (m.CTRL, 0x8000_0001)]
+    case.config(writes)
     case.stream(12 * 3)
+    case.config([(0x0FE, 0)])
+    case.config([(m.FLAGS_CLEAR, 0xFFFF_FFF0)])
+    case.check_model()
+    case.config([(m.FLAGS_CLEAR, 0xFFFF_FFF2)])
+    case.check(0, 0xF)
     case.cfg_ready(1)
     case.config([(0x1FF, 0xFFFF_FFFF), (0x100, 0)])
     case.stream(12 * 2)
@@ -385,10 +479,11 @@ def reset(taps):
         if index == 4:
             case.config([(0x1C0 + n, case.random.getrandbits(32)) for n in range(6)])
             case.cfg_ready(3, 60)
-        case.program(l, mm, case.coefficients(l))
+        case.program(l, mm, case.coefficients(l), interleave=True)
         case.stream(count)
         if index == 4:
             case.cfg_ready(1)
+    case.check_model()
     return case
 
 

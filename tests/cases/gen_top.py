@@ -21,10 +21,21 @@ CARRIERS = [
     (30.72, 32, 5),
 ]
 
-# Segment 0 serves the runs without a core reset; every core reset starts the next segment.
-FIRST_SEGMENT_US = 16.0
+# Segment 0 serves the runs without a core reset; every core reset starts the next segment. The last segment
+# follows a disable and a rewrite of the coefficients.
+FIRST_SEGMENT_US = 24.0
 SEGMENT_US = 1.6
-SEGMENTS = 41
+SEGMENTS = 25
+RECONFIG_US = 6.0
+
+# New L, M and first coefficient address after the disable
+RECONFIG = [
+    (2, 1, 0),
+    (5, 2, 0),
+    (3, 2, 0),
+    (32, 5, 127),
+]
+EXTREME_SAMPLES = 24
 
 # Sizes of the testbench's memories
 MAX_SAMPLES = 16384
@@ -69,40 +80,98 @@ def segment_blocks(memory, l, m, samples, first):
     return carrier.blocks
 
 
+def rotate(words, start):
+    """Coefficient words in the order written from address start on."""
+    return [words[(start + i) % len(words)] for i in range(len(words))]
+
+
+# Half-weight pairs give exactly -32768 from a run of -32768 without saturating; full-weight pairs saturate.
+def extreme_phases(rng):
+    phases = []
+    for p in range(32):
+        if p < 8:
+            phases.append([16384, 16384] + [0] * 14)
+        elif p < 16:
+            phases.append([32767, 32767] + [0] * 14)
+        else:
+            phases.append([rng.randint(-4096, 4095) for _ in range(16)])
+    return phases
+
+
+def extreme_samples(rng, count):
+    samples = []
+    for index in range(EXTREME_SAMPLES):
+        value = -32768 if (index // 8) % 2 == 0 else 32767
+        samples.append(model.sample_data(value, value))
+    return samples + random_samples(rng, count - EXTREME_SAMPLES)
+
+
+def reconfig_blocks(old_memory, l, m, new_memory, start, samples, extreme):
+    """Blocks after CTRL = 0, a rewrite of the coefficients from address start on, RATIO and CTRL = 1."""
+    memory = old_memory + [None] * (128 - len(old_memory))
+    writes = [(model.CTRL, 0)] + model.coefficient_writes(rotate(new_memory, start), start)
+    writes += [(model.RATIO, model.ratio_data(l, m)), (model.CTRL, 1)]
+    carrier = model.Carrier(taps=16, memory=memory)
+    carrier.feed(model.config_packet(writes) + [model.sample_word(*model.unpack_sample(s)) for s in samples])
+    saturated = [n for n, flag in enumerate(carrier.saturated) if flag]
+    if extreme:
+        if not saturated or -32768 not in [v for pair in carrier.outputs for v in pair]:
+            raise RuntimeError("extreme segment lacks saturation or -32768")
+        if max(model.ratio_position(n, l, m)[0] for n in saturated) >= EXTREME_SAMPLES + 16:
+            raise RuntimeError("saturation after the extreme samples")
+    elif saturated:
+        raise RuntimeError("unexpected saturation")
+    return carrier.blocks
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     rng = random.Random(20261225)
     params = []
     for k, (rate, l, m) in enumerate(CARRIERS):
         memory = model.coefficient_words(random_phases(rng, l))
-        per_cycle = rate * 1e6 * CORE_PERIOD_NS * 1e-9
-        pace = round(per_cycle * PACE_ONE)
+        pace = round(rate * 1e6 * CORE_PERIOD_NS * 1e-9 * PACE_ONE)
 
+        segments = []
         lengths = [int(rate * FIRST_SEGMENT_US) + 8] + [int(rate * SEGMENT_US) + 8] * (SEGMENTS - 1)
-        samples = []
-        words = []
-        table = []
         for index, length in enumerate(lengths):
             segment = random_samples(rng, length)
-            blocks = segment_blocks(memory, l, m, segment, index == 0)
-            table += [len(samples), len(words) // model.BLOCK_WORDS]
-            samples += segment
-            words += [word for block in blocks for word in block]
-        table += [len(samples), len(words) // model.BLOCK_WORDS]
+            segments.append((segment, segment_blocks(memory, l, m, segment, index == 0)))
 
+        new_l, new_m, start = RECONFIG[k]
+        if k == 3:
+            new_memory = model.coefficient_words(extreme_phases(rng))
+            segment = extreme_samples(rng, int(rate * RECONFIG_US))
+        else:
+            new_memory = model.coefficient_words(random_phases(rng, new_l))
+            segment = random_samples(rng, int(rate * RECONFIG_US))
+        segments.append((segment, reconfig_blocks(memory, new_l, new_m, new_memory, start, segment, k == 3)))
+
+        samples = []
+        blocks = []
+        table = []
+        for segment, segment_blocks_list in segments:
+            table += [len(samples), len(blocks)]
+            samples += segment
+            blocks += segment_blocks_list
+        table += [len(samples), len(blocks)]
+        words = [word for block in blocks for word in block]
+
+        # Blocks are found again after a drop by their contents, so they must differ (the extreme segment aside)
+        reset_blocks = blocks[:table[2 * SEGMENTS + 1]]
+        if len(set(tuple(b) for b in reset_blocks)) != len(reset_blocks):
+            raise RuntimeError("carrier %d repeats a block" % k)
         if len(samples) > MAX_SAMPLES or len(words) > MAX_BLOCK_WORDS:
             raise RuntimeError("carrier %d does not fit the testbench memories" % k)
-        if len(set(tuple(words[i:i + 7]) for i in range(0, len(words), 7))) * 7 != len(words):
-            raise RuntimeError("carrier %d repeats a block" % k)
 
         write_hex("car%d_coefs.hex" % k, memory, 16)
+        write_hex("car%d_reconfig.hex" % k, rotate(new_memory, start), 16)
         write_hex("car%d_samples.hex" % k, samples, 8)
         write_hex("car%d_blocks.hex" % k, words, 8)
         write_hex("car%d_segments.hex" % k, table, 8)
-        row = [l, m, pace, len(memory), SEGMENTS, len(samples), len(words) // model.BLOCK_WORDS]
+        row = [l, m, pace, len(memory), SEGMENTS, len(samples), len(blocks), 0, new_l, new_m, start, len(new_memory)]
         params += row + [0] * (PARAM_WORDS - len(row))
-        print("carrier %d: L/M %d/%d, %.2f Msps in, %d samples, %d blocks"
-              % (k, l, m, rate, len(samples), len(words) // model.BLOCK_WORDS))
+        print("carrier %d: L/M %d/%d, %.2f Msps in, %d samples, %d blocks" % (k, l, m, rate, len(samples), len(blocks)))
     write_hex("params.hex", params, 8)
 
 
