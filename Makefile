@@ -104,6 +104,7 @@ CARRIER_SDC := $(wildcard constraints/iqp_carrier_*.sdc)
 $(eval $(call level_flow,carrier,CARRIER))
 
 # Top level
+include flow/top/top.mk
 
 # CI
 # Synthesis through global placement of the partition. Each stage stops on an unconstrained endpoint,

@@ -39,7 +39,16 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ratios",
+      "+test=grants",
+      "+test=overflow",
+      "+test=coefwrite",
+      "+test=config",
+      "+test=saturation",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=config +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -271,7 +271,9 @@ The partition produces at most one output every 4 cycles. Inputs are taken only 
 ratio of 1 and the input never stalled, one sample is taken and one output made every 4 cycles.
 
 When the resampler is disabled, any output in progress is discarded, and so are the samples of a block that the
-compressor has not completed. Blocks already complete are sent.
+compressor has not completed. Blocks already complete are sent. Samples that were taken before the disable but not
+yet used may also be lost, so a controller that needs every output keeps the stream running until the last block
+has come out. The first sample after the ``CTRL`` write that enables the resampler is input 0.
 
 Block compression and packing
 -----------------------------
@@ -355,7 +357,8 @@ Partition interface to the top
 
 Words are presented in block order, and once a block's header word is presented its other six words follow with
 ``word_ready`` held at 1, so a grant in every cycle takes one word every cycle. ``word_ready``, ``word_data``,
-``cfg_valid``, ``cfg_addr``, ``cfg_data`` and ``status`` come from flops. ``cfg_ready`` may be 1 whether or not
+``cfg_valid``, ``cfg_addr``, ``cfg_data`` and ``status`` come from flops. ``cfg_addr`` and ``cfg_data`` hold the last
+forwarded write while ``cfg_valid`` is 0, and are undefined before the first. ``cfg_ready`` may be 1 whether or not
 ``cfg_valid`` is.
 
 Slot schedule and arbitration

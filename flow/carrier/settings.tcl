@@ -8,7 +8,7 @@ set sdc_files {
 set scan_enable scan_en
 set clock_port core_clk
 
-# Floorplan: 1950 sites by 261 rows, 105.30 x 70.47 um, in a die with a 0.54 um margin
+# Floorplan: 1950 sites by 261 rows, 105.30 x 70.47 um, in a die of 106.38 x 71.55 um
 set core_sites 1950
 set core_rows 261
 set core_margin 0.540
@@ -26,6 +26,7 @@ set macro_pin_sides {fakeram7_128x64 west fakeregfile_128x64 east}
 set utilization_band {
   4_1_global {48.0 54.0}
   4_place {49.0 55.0}
+  5_cts {50.0 55.0}
 }
 
 # Keep-out rings around macros (no rows), and a strip on each macro's pin edge that global placement

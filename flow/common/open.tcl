@@ -85,7 +85,7 @@ proc read_constraints {mode} {
 # Every endpoint constrained, every register clocked, no loop
 proc check_constraints {stage} {
   global build
-  set clean [check_setup -verbose > $build/reports/${stage}_check_setup.txt]
+  check_setup -verbose > $build/reports/${stage}_check_setup.txt
   set handle [open $build/reports/${stage}_check_setup.txt]
   set text [read $handle]
   close $handle

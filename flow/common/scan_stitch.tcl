@@ -14,11 +14,6 @@ proc net_of_port {name} {
   return $net
 }
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list $x $y]
-}
-
 # Flops by domain
 set domain_flops {}
 foreach inst [$block getInsts] {
@@ -36,7 +31,7 @@ foreach domain [dict keys $domain_flops] {
 dict for {domain chains} $scan_domains {
   set flops {}
   foreach flop [dict get $domain_flops $domain] {
-    lappend flops [list $flop {*}[location $flop]]
+    lappend flops [list $flop {*}[$flop getLocation]]
   }
   set flops [lsort -integer -index 2 $flops]
 

@@ -24,7 +24,7 @@ if {[info exists ::env(BLOCK_LIBS)]} {
 }
 
 # RTL, in the order of the design's file list
-read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top $top -D SYNTHESIS --ignore-assertions --threads $::env(THREADS) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 

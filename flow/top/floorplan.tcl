@@ -102,6 +102,30 @@ foreach name [concat [instances_of iqp_carrier] $schedule $fifos] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Hold-buffer strips
+# Global placement keeps out of a strip outside the keep-out ring on each pin edge, and hold buffers
+# may still be legalized into it: the partitions' east edge, which takes the grant and the
+# configuration handshake, and the SRAMs' west edge.
+proc keep_hold_strip {name side} {
+  global macro_keepout hold_strip
+  lassign [box_microns $name] x0 y0 x1 y1
+  if {$side eq "east"} {
+    set strip_left [expr {$x1 + $macro_keepout}]
+  } else {
+    set strip_left [expr {$x0 - $macro_keepout - $hold_strip}]
+  }
+  set strip [odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $strip_left] [ord::microns_to_dbu [expr {$y0 - $macro_keepout}]] \
+    [ord::microns_to_dbu [expr {$strip_left + $hold_strip}]] [ord::microns_to_dbu [expr {$y1 + $macro_keepout}]]]
+  $strip setSoft
+}
+foreach name [instances_of iqp_carrier] {
+  keep_hold_strip $name east
+}
+foreach name [concat $schedule $fifos] {
+  keep_hold_strip $name west
+}
+
 # Pins on M4
 proc pin_at {name side y} {
   global die_width pin_layer

@@ -12,24 +12,41 @@ set clock_port core_clk
 set blocks {iqp_carrier}
 set block_views $::env(BLOCK_VIEWS)
 
-# Floorplan: 3354 sites by 1320 rows, 181.116 x 356.4 um, in a die with a 0.54 um margin.
-# The width is the port strip (15 um), the partition (109.08 um), the spine gap (7 um) and the east
-# region (50 um). The height is the column of four partitions (73.17 um) and three 11.88 um channels,
-# 328.32 um, with 14 um clear above and below.
-set core_sites 3354
-set core_rows 1320
+# Floorplan: 3240 sites by 1298 rows, 174.96 x 350.46 um, in a die with a 0.54 um margin.
+# The height is the column of four partitions (71.55 um each) with three 11.88 um channels, 321.84 um,
+# and 14 um clear above and below, plus two rows for place_macro, which moves each partition by up to
+# 48 nm to put its pins on the tracks. The width then gives 52% for the partitions (30,446 um2), the
+# SRAMs (913 um2) and the top's cells at 1.3 times their synthesized area (480 um2). West to east that
+# is the port strip (15 um), the partition (106.38 um), the spine gap (7 um) and 46.6 um for the top's
+# logic.
+set core_sites 3240
+set core_rows 1298
 set core_margin 0.540
 set utilization_target 52.0
 set macro_edge_rule 14.0
 set pin_layer M4
+set pin_sides {
+  west {car* core_clk core_rst_n scan_en {scan_in\[[0-9]\]} {scan_in\[1[0-9]\]} {scan_out\[[0-9]\]} {scan_out\[1[0-9]\]}}
+  east {phy_* {scan_in\[20\]} {scan_out\[20\]}}
+}
+set macro_pin_sides {iqp_carrier east fakeram7_256x32 west fakeregfile_128x64 west}
 set port_strip 15.0
 set spine_gap 7.0
 set channel_limit 12.0
-set arbiter_width 12.0
+set arbiter_width 10.0
 set fifo_gap 10.0
 
-# Keep-out rings around the partitions and SRAMs (no rows)
+# Utilization band (percent) that the check holds each checkpoint to. The partitions and SRAMs are 97%
+# of it, so the band is narrow.
+set utilization_band {
+  4_1_global {51.0 53.0}
+  4_place {51.0 53.0}
+}
+
+# Keep-out rings around the partitions and SRAMs (no rows), and a strip on each one's pin edge that
+# global placement leaves free for the hold buffers of its inputs
 set macro_keepout 1.080
+set hold_strip 3.024
 
 # Power grid: the partitions' pitch for M5 and M6, and M7 straps that cross the partitions' M6 pins
 set strap_pitch 5.400

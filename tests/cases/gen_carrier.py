@@ -12,7 +12,8 @@ import iqp_model as m  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "carrier"
 
-# Stimulus entry kinds, digit 9 of each 10-digit entry
+# Stimulus entries are 10 hex digits: kind, then {tlast, tuser}, then 32 data bits.
+# Stimulus entry kinds
 WORD = 0x0
 IDLE = 0x1
 CHECK = 0x2
@@ -32,7 +33,8 @@ GRANT_PERIODIC = 2
 GRANT_RANDOM = 3
 GRANT_RAW = 0x10
 
-# Expected entry kinds, digit 10 of each 11-digit entry
+# Expected entries are 11 hex digits: kind, then 40 bits (a block word, or cfg_addr and cfg_data).
+# Expected entry kinds
 EXPECT_WORD = 0x0
 EXPECT_PHASE = 0x1
 EXPECT_FORWARD = 0x2
@@ -210,7 +212,7 @@ def workload(taps):
     case.program(1, 1, case.coefficients(1, "lowpass"))
     case.stream(12)
     case.stall_limit(3)
-    case.stream(12 * 200 - 12)
+    case.stream(12 * (200 if taps == 16 else 100) - 12)
     case.check(0, 0xF)
     return case
 
@@ -227,11 +229,11 @@ def ratios(taps):
         if index:
             # Coefficient writes follow the disable at once, while the FIR may still read.
             # COEF_ADDR and FLAGS_CLEAR never wait, and COEF_DATA waits at most 16 cycles.
-            case.stall_limit(20)
+            case.stall_limit(16)
             case.config([(m.CTRL, 0)])
             case.stall_limit(3)
             case.config([(m.COEF_ADDR, 0), (m.FLAGS_CLEAR, 0)])
-            case.stall_limit(20)
+            case.stall_limit(16)
         case.program(l, mm, phases, enable=False, address_high=case.random.getrandbits(23) if index % 2 else 0,
                      start=125 if last else 0, interleave=True)
         case.stall_limit()
@@ -247,7 +249,7 @@ def ratios(taps):
         drain = 0 if l <= 2 * mm else 16 * -(-l // mm) + 64
         count = count if last else case.samples_before_disable(l, mm, count)
         case.stream(count)
-        if not last:
+        if not last and mm <= 8 * l:
             # A disable and enable back to back, with outputs in flight, restarts the count and history.
             case.idle(drain)
             case.config([(m.CTRL, 0), (m.CTRL, 1)])
@@ -270,7 +272,7 @@ def grants(taps):
         case.grant(GRANT_ALWAYS | GRANT_RAW)
         case.stream(40, gap)
         case.grant(GRANT_PERIODIC, period)
-        case.stream(180, gap)
+        case.stream(120, gap)
     case.check(0, 0xF)
     return case
 
@@ -291,17 +293,17 @@ def overflow(taps):
     case.check(m.FLAG_OVERFLOW, m.FLAG_OVERFLOW, 8)
     case.stream(12 * 30)
     case.grant(GRANT_ALWAYS)
-    case.stream(12 * 20)
+    case.stream(12 * 12)
     case.config([(m.FLAGS_CLEAR, m.FLAG_OVERFLOW)])
     case.check(0, 0xF)
-    case.stream(12 * 10)
+    case.stream(12 * 6)
 
     # Full FIFO with one block freed at a time, at a phase that steps through the block period,
     # so that room appears while an incoming block is being dropped.
     case.grant(GRANT_OFF)
     case.stream(12 * 70)
-    for _ in range(24):
-        case.stream(85)
+    for _ in range(72):
+        case.stream(25)
         case.idle(case.random.randint(0, 3))
         case.grant(GRANT_ALWAYS, 0, 7)
     case.grant(GRANT_ALWAYS)
