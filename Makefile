@@ -111,3 +111,24 @@ include flow/top/top.mk
 # a constraint that matches nothing or an unconnected supply, and the check on an illegal macro.
 .PHONY: ci-flow
 ci-flow: carrier-check
+
+# Model self-test, benches, coverage and mutants of both levels
+.PHONY: ci ci-model ci-function ci-taps12 ci-early
+ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-function:
+	signoff lock
+	signoff run signoff/iqp_carrier.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/iqp_top.toml --only lock,design,bench,coverage,mutants
+
+ci-taps12:
+	bash tests/run_taps12.sh
+
+# Constraints and taps of each level before routing: the placed partition, the top's netlist
+ci-early: ci-flow top-synth
+	signoff run signoff/iqp_carrier.toml --early $(CARRIER_BUILD)/4_1_global.odb
+	signoff run signoff/iqp_top.toml --early $(TOP_BUILD)/1_synth.v
+
+ci: ci-model ci-function ci-taps12 ci-flow ci-early
+	@echo "ci: 5 passed, 0 failed"

@@ -29,3 +29,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# Port budgets of the partition, from the grant-loop table and the top's floorplan
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["word_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["word_ready", "word_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.7184]
+
+[[timing.port]]
+name = ["s_tdata*", "s_tvalid", "s_tuser", "s_tlast"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["s_tready"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["cfg_ready", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_addr*", "cfg_data*", "status*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]

@@ -768,6 +768,19 @@ module iqp_top_tb;
     flag_expect[FLAG_BANK] = 1'(active_bank);
   endtask
 
+  // Swap request at a given point of a frame, counted from the last frame start seen at the PHY
+  task automatic swap_at(int k, int cycles);
+    wait_frames(1, 3000.0);
+    #(sof_time + real'(256 + cycles) * core_period - $realtime);
+    @(negedge core_clk);
+    reg_write(k, TOP_CTRL, top_ctrl(1'b1, 1'b1));
+    bank_activate(1 - active_bank);
+    flag_change(FLAG_BANK, 1'(active_bank), 3);
+    if (verbose) begin
+      $display("%0.1f ns: swap request, bank %0d next", $realtime, active_bank);
+    end
+  endtask
+
   task automatic power_on();
     // Both resets fall just after time 0, so the synchronizers see the asynchronous assertion
     phy_offset = random_real(0.05, 2.8);
@@ -858,6 +871,9 @@ module iqp_top_tb;
   task automatic core_reset_cycle(int segment, bit with_phy);
     real phy_shift;
     int top_carrier;
+    bit early_run;
+    top_carrier = random_below(4);
+    early_run = random_below(2) == 0;
     phy_shift = with_phy ? random_real(-50.0, 50.0) : 0.0;
     if (with_phy && random_below(3) == 0) begin
       phy_shift = 0.0;
@@ -902,6 +918,10 @@ module iqp_top_tb;
           wait (core_rst_n === 1'b1);
           wait_cycles(random_below(12));
         end
+        if (early_run) begin
+          reg_write(top_carrier, TOP_CTRL, top_ctrl(1'b1, 1'b0));
+          run_time = $realtime;
+        end
         for (int k = 0; k < 4; k++) begin
           segment_start(k, segment);
         end
@@ -912,9 +932,10 @@ module iqp_top_tb;
     for (int k = 0; k < 4; k++) begin
       wait_cfg(k);
     end
-    top_carrier = random_below(4);
-    wait_cycles(random_below(200));
-    run_write(top_carrier, 1'b1);
+    if (!early_run) begin
+      wait_cycles(random_below(200));
+      run_write(top_carrier, 1'b1);
+    end
   endtask
 
   task automatic wait_phy_traffic(int snapshot [4], real timeout_ns);
@@ -1012,10 +1033,12 @@ module iqp_top_tb;
       fail("frames made while run is 0");
     end
 
-    // New schedule in the other bank, swapped at once because the walk is stopped
+    // New schedule in the other bank, swapped at once because the walk is stopped, so writes right behind the swap
+    // land in the new shadow bank
     schedule_write(0, SCHED_DENSE);
     swap_stopped(0);
     flag_moving[FLAG_BANK] = 1'b0;
+    schedule_write(0, SCHED_SWAP_B);
     for (int k = 0; k < 4; k++) begin
       blocks_at_restart[k] = blocks_matched[k];
     end
@@ -1025,7 +1048,9 @@ module iqp_top_tb;
       reg_write(k, FLAGS_CLEAR, 32'h1);
       flag_change(FLAG_OVERFLOW + k, 1'b0, 4);
     end
-    wait_frames(6, 3000.0);
+    wait_frames(2, 3000.0);
+    swap_at(0, 20);
+    wait_frames(4, 3000.0);
     for (int k = 0; k < 4; k++) begin
       if (gaps_taken[k] == 0) begin
         fail($sformatf("carrier %0d: no block was dropped while the walk was stopped", k));
@@ -1035,19 +1060,6 @@ module iqp_top_tb;
       end
     end
     final_checks(30);
-  endtask
-
-  // Swap request at a given point of a frame, counted from the last frame start seen at the PHY
-  task automatic swap_at(int k, int cycles);
-    wait_frames(1, 3000.0);
-    #(sof_time + real'(256 + cycles) * core_period - $realtime);
-    @(negedge core_clk);
-    reg_write(k, TOP_CTRL, top_ctrl(1'b1, 1'b1));
-    bank_activate(1 - active_bank);
-    flag_change(FLAG_BANK, 1'(active_bank), 3);
-    if (verbose) begin
-      $display("%0.1f ns: swap request, bank %0d next", $realtime, active_bank);
-    end
   endtask
 
   task automatic test_swap();
@@ -1066,7 +1078,9 @@ module iqp_top_tb;
     end
     flag_change(FLAG_DISCARDED, 1'b1, 3);
     wait_cfg(1);
-    wait_frames(3, 3000.0);
+    wait_frames(2, 3000.0);
+    reg_write(1, TOP_FLAGS_CLEAR, 32'h2);
+    wait_frames(2, 3000.0);
     reg_write(1, TOP_FLAGS_CLEAR, 32'h1);
     flag_change(FLAG_DISCARDED, 1'b0, 3);
     wait_cfg(1);
@@ -1123,6 +1137,7 @@ module iqp_top_tb;
 
     // A clear of other bits leaves the flag set
     reg_write(1, FLAGS_CLEAR, 32'h9);
+    reg_write(2, TOP_FLAGS_CLEAR, 32'h1);
     wait_frames(3, 3000.0);
     for (int k = 0; k < 4; k++) begin
       reg_write(k, FLAGS_CLEAR, 32'h6);

@@ -55,8 +55,11 @@ set top_strap_pitch 10.800
 # Placement
 set place_density 0.60
 set hold_margin 5
+set hold_guarded_ports {}
 
-# Scan: chains 16 to 19 on core_clk and 20 on phy_clk, scan_in[j] to scan_out[j]
+# Scan: chains 16 to 19 on core_clk and 20 on phy_clk, scan_in[j] to scan_out[j]. Chains 0 to 15
+# pass straight through to the partitions.
+set scan_chains 5
 set scan_domains {core_clk {16 17 18 19} phy_clk {20}}
 set scan_in_port scan_in
 set scan_out_port scan_out
