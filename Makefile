@@ -30,7 +30,7 @@ json_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv
 common_tcl := flow/common/platform.tcl flow/common/open.tcl
 signoff_sdc := /opt/signoff/sdc.tcl
 
-# Stages of one hardened level, synthesis to the clock tree
+# Stages of one hardened level, synthesis to GDS
 # $(1): level name (make target prefix), $(2): its variable prefix
 define level_flow
 $(2)_RTL := $$(call json_field,$$($(2)_JSON)," ".join(d["files"]))
@@ -59,7 +59,7 @@ $$($(2)_BUILD)/3_pdn.odb: $$($(2)_BUILD)/3_pdn.hash
 	$$($(2)_OPENROAD) -log $$(@D)/logs/3_pdn.log flow/common/pdn.tcl
 
 $$($(2)_BUILD)/4_1_global.hash: $$($(2)_BUILD)/3_pdn.odb FORCE
-	$$(call hash_inputs,$$< $(common_tcl) flow/common/global_place.tcl flow/common/scan_stitch.tcl $$($(2)_SETTINGS))
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/global_place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl $$($(2)_SETTINGS))
 $$($(2)_BUILD)/4_1_global.odb: $$($(2)_BUILD)/4_1_global.hash
 	$$($(2)_OPENROAD) -log $$(@D)/logs/4_1_global.log flow/common/global_place.tcl
 
@@ -73,6 +73,36 @@ $$($(2)_BUILD)/5_cts.hash: $$($(2)_BUILD)/4_place.odb FORCE
 $$($(2)_BUILD)/5_cts.odb: $$($(2)_BUILD)/5_cts.hash
 	$$($(2)_OPENROAD) -log $$(@D)/logs/5_cts.log flow/common/cts.tcl
 
+$$($(2)_BUILD)/6_1_grt.hash: $$($(2)_BUILD)/5_cts.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/global_route.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/6_1_grt.odb: $$($(2)_BUILD)/6_1_grt.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/6_1_grt.log flow/common/global_route.tcl
+
+$$($(2)_BUILD)/6_2_route.hash: $$($(2)_BUILD)/6_1_grt.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/detail_route.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/6_2_route.odb: $$($(2)_BUILD)/6_2_route.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/6_2_route.log flow/common/detail_route.tcl
+
+$$($(2)_BUILD)/6_final.hash: $$($(2)_BUILD)/6_2_route.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/final.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/6_final.odb: $$($(2)_BUILD)/6_final.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/6_final.log flow/common/final.tcl
+$$($(2)_BUILD)/6_final.def: $$($(2)_BUILD)/6_final.odb
+
+$$($(2)_BUILD)/6_final_gds.hash: $$($(2)_BUILD)/6_final.odb FORCE
+	$$(call hash_inputs,$$($(2)_BUILD)/6_final.def flow/common/gds.py $$($(2)_EXTRA_GDS))
+$$($(2)_BUILD)/6_final.gds: $$($(2)_BUILD)/6_final_gds.hash
+	klayout -zz -rd def_file=$$($(2)_BUILD)/6_final.def -rd gds_file=$$@ -rd top=$$($(2)_DESIGN) \
+	  -rd macros="$$($(2)_MACROS)" -rd extra_lefs="$$($(2)_EXTRA_LEFS)" -rd extra_gds="$$($(2)_EXTRA_GDS)" \
+	  -r flow/common/gds.py > $$(@D)/logs/6_final_gds.log 2>&1 || (tail -n 20 $$(@D)/logs/6_final_gds.log; exit 1)
+	@tail -n 1 $$(@D)/logs/6_final_gds.log
+
+# Parasitics of the final database by the platform's extraction rules, which have one corner
+$$($(2)_BUILD)/6_final_spef.hash: $$($(2)_BUILD)/6_final.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/extract.tcl)
+$$($(2)_BUILD)/6_final.spef: $$($(2)_BUILD)/6_final_spef.hash
+	$$($(2)_OPENROAD) -log $$(@D)/logs/6_final_spef.log flow/common/extract.tcl
+
 # Timing of a checkpoint in each mode, with the mode's own SDC
 $$($(2)_BUILD)/reports/4_place_%.hash: $$($(2)_BUILD)/4_place.odb FORCE
 	$$(call hash_inputs,$$< $(common_tcl) flow/common/report_timing.tcl $$($(2)_SETTINGS))
@@ -83,13 +113,31 @@ $$($(2)_BUILD)/reports/5_cts_%.hash: $$($(2)_BUILD)/5_cts.odb FORCE
 $$($(2)_BUILD)/reports/5_cts_%.txt: $$($(2)_BUILD)/reports/5_cts_%.hash
 	MODE=$$* CHECKPOINT=5_cts.odb $$($(2)_OPENROAD) -log $$(@D)/../logs/5_cts_$$*.log flow/common/report_timing.tcl
 
+$$($(2)_BUILD)/reports/6_1_grt_%.hash: $$($(2)_BUILD)/6_1_grt.odb FORCE
+	$$(call hash_inputs,$$< $(common_tcl) flow/common/report_timing.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/reports/6_1_grt_%.txt: $$($(2)_BUILD)/reports/6_1_grt_%.hash
+	MODE=$$* CHECKPOINT=6_1_grt.odb $$($(2)_OPENROAD) -log $$(@D)/../logs/6_1_grt_$$*.log flow/common/report_timing.tcl
+$$($(2)_BUILD)/reports/6_final_%.hash: $$($(2)_BUILD)/6_final.spef FORCE
+	$$(call hash_inputs,$$< $$($(2)_BUILD)/6_final.odb $(common_tcl) flow/common/report_timing.tcl $$($(2)_SETTINGS))
+$$($(2)_BUILD)/reports/6_final_%.txt: $$($(2)_BUILD)/reports/6_final_%.hash
+	MODE=$$* CHECKPOINT=6_final.odb SPEF=$$($(2)_BUILD)/6_final.spef $$($(2)_OPENROAD) \
+	  -log $$(@D)/../logs/6_final_$$*.log flow/common/report_timing.tcl
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-check
+.PHONY: $(1)-global-route $(1)-route $(1)-final $(1)-spares
 $(1)-synth: $$($(2)_BUILD)/1_synth.v
 $(1)-floorplan: $$($(2)_BUILD)/2_floorplan.odb
 $(1)-pdn: $$($(2)_BUILD)/3_pdn.odb
 $(1)-global-place: $$($(2)_BUILD)/4_1_global.odb
 $(1)-place: $$($(2)_BUILD)/reports/4_place_func.txt $$($(2)_BUILD)/reports/4_place_shift.txt
 $(1)-cts: $$($(2)_BUILD)/reports/5_cts_func.txt $$($(2)_BUILD)/reports/5_cts_shift.txt
+$(1)-global-route: $$($(2)_BUILD)/reports/6_1_grt_func.txt $$($(2)_BUILD)/reports/6_1_grt_shift.txt
+$(1)-route: $$($(2)_BUILD)/6_2_route.odb
+$(1)-final: $$($(2)_BUILD)/6_final.gds $$($(2)_BUILD)/reports/6_final_func.txt $$($(2)_BUILD)/reports/6_final_shift.txt
+
+# Spare-cell share and reach, and the spare-cell map (CHECKPOINT=6_final.odb once routed)
+$(1)-spares: $$($(2)_BUILD)/4_1_global.odb
+	CHECKPOINT=$$(or $$(CHECKPOINT),4_1_global.odb) $$($(2)_OPENROAD) flow/check/spares_check.tcl
 
 # Floorplan and scan targets on the latest placed database (CHECKPOINT=4_place.odb after placement)
 $(1)-check: $$($(2)_BUILD)/4_1_global.odb

@@ -29,7 +29,6 @@ module iqp_top_tb;
   localparam int FLAG_BANK = 2;
   localparam int FLAG_ERROR = 4;
   localparam int FLAG_OVERFLOW = 8;
-  localparam int FLAG_FILL = 12;
 
   // Schedules
   localparam int SCHED_EVEN = 0;
@@ -175,6 +174,7 @@ module iqp_top_tb;
   int last_sof_count = -1;
   int frames_cut = 0;
   int old_frames = 0;
+  real latest_old_start = 0.0;
   int resync_frames = 0;
   int phy_reset_count = -1;
   realtime core_reset_time = 0.0;
@@ -516,6 +516,8 @@ module iqp_top_tb;
     int base;
     int found;
     int elsewhere;
+    string received;
+    string wanted;
     found = -1;
     if (match_position[k] < match_stop[k] && block_is(k, match_position[k])) begin
       found = match_position[k];
@@ -548,11 +550,13 @@ module iqp_top_tb;
         $display("carrier %0d: the block received is expected block %0d", k, elsewhere);
       end
       base = k * MAX_WORDS + 7 * match_position[k];
-      fail($sformatf("carrier %0d frame %0d: block %08x %08x %08x %08x %08x %08x %08x, expected block %0d %08x %08x %08x %08x %08x %08x %08x%s",
-                     k, frame_count, block[k][0], block[k][1], block[k][2], block[k][3], block[k][4], block[k][5],
-                     block[k][6], match_position[k], expected[base], expected[base + 1], expected[base + 2],
-                     expected[base + 3], expected[base + 4], expected[base + 5], expected[base + 6],
-                     gap_once[k] || gaps_allowed[k] > 0 ? " or a later one" : ""));
+      received = $sformatf("%08x %08x %08x %08x %08x %08x %08x", block[k][0], block[k][1], block[k][2], block[k][3],
+                           block[k][4], block[k][5], block[k][6]);
+      wanted = $sformatf("%08x %08x %08x %08x %08x %08x %08x", expected[base], expected[base + 1],
+                         expected[base + 2], expected[base + 3], expected[base + 4], expected[base + 5],
+                         expected[base + 6]);
+      fail($sformatf("carrier %0d frame %0d: block %s, expected block %0d %s%s", k, frame_count, received,
+                     match_position[k], wanted, gap_once[k] || gaps_allowed[k] > 0 ? " or a later one" : ""));
       return;
     end
     match_position[k] = found + 1;
@@ -567,6 +571,7 @@ module iqp_top_tb;
     bit continuation;
     bit new_epoch;
     bit old_frame;
+    int gap;
     logic [2:0] entry;
     logic [31:0] word;
     int k;
@@ -619,7 +624,8 @@ module iqp_top_tb;
     end else if (phy_pending) begin
       // The frame being written when the reset arrived is dropped, so at least one count is skipped, and numbering
       // goes on, so a 100 ns reset costs only a few counts.
-      if (phy_reset_count >= 0 && ((count - phy_reset_count + 16) % 16 < 2 || (count - phy_reset_count + 16) % 16 > 5)) begin
+      gap = (count - phy_reset_count + 16) % 16;
+      if (phy_reset_count >= 0 && (gap < 2 || gap > 5)) begin
         fail($sformatf("frame %0d: count %0d after a phy reset, and count %0d had started at the PHY before it",
                        frame_count, count, phy_reset_count));
       end
@@ -637,6 +643,9 @@ module iqp_top_tb;
     old_frame = core_pending;
     if (old_frame) begin
       old_frames++;
+      if (sof_time - core_reset_time > latest_old_start) begin
+        latest_old_start = sof_time - core_reset_time;
+      end
     end
     have_previous = 1;
     previous_count = count;
@@ -679,8 +688,8 @@ module iqp_top_tb;
         continue;
       end
       if (offset[k] == 0 && word[31:28] !== 4'ha) begin
-        fail($sformatf("frame %0d slot %0d: carrier %0d word %08x where a block header word or fill is due", frame_count,
-                       s, k, word));
+        fail($sformatf("frame %0d slot %0d: carrier %0d word %08x where a block header word or fill is due",
+                       frame_count, s, k, word));
       end
       frame_words[k]++;
       block[k][offset[k]] = word;
@@ -718,9 +727,10 @@ module iqp_top_tb;
       if (car_tready[k] !== 1'b0 && car_tready[k] !== 1'b1 && tready_known) begin
         fail($sformatf("carrier %0d: tready unknown", k));
       end
-      if (car_tready[k] === 1'b1 && (core_reset_edges > 4 || (core_release_edges >= 1 && core_release_edges <= 4))) begin
-        fail($sformatf("carrier %0d: tready high %0d cycles into core reset or %0d cycles after it", k, core_reset_edges,
-                       core_release_edges));
+      if (car_tready[k] === 1'b1 && (core_reset_edges > 4 || (core_release_edges >= 1 && core_release_edges <= 4)))
+      begin
+        fail($sformatf("carrier %0d: tready high %0d cycles into core reset or %0d cycles after it", k,
+                       core_reset_edges, core_release_edges));
       end
     end
   end
@@ -837,8 +847,9 @@ module iqp_top_tb;
     end
   endtask
 
-  // Time of the next reset: anywhere in a frame, or close to the points where a frame crosses to phy_clk
-  // Each zone is swept in even steps over the run, with a random phase inside each step.
+  // Time of the next reset: anywhere in a frame, or close to the points where a frame crosses to phy_clk (before a
+  // frame start at the PHY, at the end of its last entry, and just after its first). Each zone is swept in even steps
+  // over the run, with a random phase inside each step.
   task automatic reset_point(int index, int total);
     realtime base;
     realtime target;
@@ -847,12 +858,13 @@ module iqp_top_tb;
     int steps;
     base = sof_time;
     frame_ns = 256.0 * core_period;
-    steps = (total + 2) / 3;
-    position = (real'(index / 3) + random_real(0.0, 1.0)) / real'(steps);
-    case (index % 3)
+    steps = (total + 3) / 4;
+    position = (real'(index / 4) + random_real(0.0, 1.0)) / real'(steps);
+    case (index % 4)
       0: target = base + frame_ns * (1.0 + position);
       1: target = base + 2.0 * frame_ns - 48.0 * core_period * position;
-      default: target = base + frame_ns + 64.0 * PHY_PERIOD_NS + (24.0 * position - 12.0) * core_period;
+      2: target = base + frame_ns + 64.0 * PHY_PERIOD_NS + (24.0 * position - 12.0) * core_period;
+      default: target = base + frame_ns + 24.0 * core_period * position;
     endcase
     while (target < $realtime + 2.0) begin
       target += frame_ns;
@@ -868,12 +880,11 @@ module iqp_top_tb;
     phy_reset_count = core_pending ? -1 : last_sof_count;
   endtask
 
-  task automatic core_reset_cycle(int segment, bit with_phy);
+  // Run is written first after the reset on some cycles, so that the walk is ready before the PHY side is idle
+  task automatic core_reset_cycle(int segment, bit with_phy, bit early_run);
     real phy_shift;
     int top_carrier;
-    bit early_run;
     top_carrier = random_below(4);
-    early_run = random_below(2) == 0;
     phy_shift = with_phy ? random_real(-50.0, 50.0) : 0.0;
     if (with_phy && random_below(3) == 0) begin
       phy_shift = 0.0;
@@ -1228,7 +1239,7 @@ module iqp_top_tb;
         $display("reset %0d at %0.3f ns", r, $realtime);
       end
       if (core) begin
-        core_reset_cycle(1 + (r - 1) % (int'(params[4]) - 1), phy);
+        core_reset_cycle(1 + (r - 1) % (int'(params[4]) - 1), phy, (r - 1) % 4 == 3 || random_below(2) == 0);
         wait_epoch_blocks(r + 1, 2, 4000.0);
       end else begin
         for (int k = 0; k < 4; k++) begin
@@ -1247,7 +1258,7 @@ module iqp_top_tb;
   // Watchdog
   initial begin
     real limit_us;
-    limit_us = 60.0;
+    limit_us = 150.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog at %0.3f ns", $realtime);
@@ -1273,11 +1284,14 @@ module iqp_top_tb;
 
     $readmemh("tests/cases/top/params.hex", params);
     for (int k = 0; k < 4; k++) begin
-      $readmemh($sformatf("tests/cases/top/car%0d_samples.hex", k), samples, k * MAX_SAMPLES, k * MAX_SAMPLES + int'(params[16 * k + 5]) - 1);
-      $readmemh($sformatf("tests/cases/top/car%0d_blocks.hex", k), expected, k * MAX_WORDS, k * MAX_WORDS + 7 * int'(params[16 * k + 6]) - 1);
+      $readmemh($sformatf("tests/cases/top/car%0d_samples.hex", k), samples, k * MAX_SAMPLES,
+                k * MAX_SAMPLES + int'(params[16 * k + 5]) - 1);
+      $readmemh($sformatf("tests/cases/top/car%0d_blocks.hex", k), expected, k * MAX_WORDS,
+                k * MAX_WORDS + 7 * int'(params[16 * k + 6]) - 1);
       $readmemh($sformatf("tests/cases/top/car%0d_segments.hex", k), segments, k * 2 * MAX_SEGMENTS,
                 k * 2 * MAX_SEGMENTS + 2 * int'(params[16 * k + 4]) + 3);
-      $readmemh($sformatf("tests/cases/top/car%0d_coefs.hex", k), coefs, k * 128, k * 128 + int'(params[16 * k + 3]) - 1);
+      $readmemh($sformatf("tests/cases/top/car%0d_coefs.hex", k), coefs, k * 128,
+                k * 128 + int'(params[16 * k + 3]) - 1);
       $readmemh($sformatf("tests/cases/top/car%0d_reconfig.hex", k), reconfig_coefs, k * 128,
                 k * 128 + int'(params[16 * k + 11]) - 1);
     end
@@ -1319,10 +1333,11 @@ module iqp_top_tb;
     endcase
 
     if (errors == 0) begin
-      $display("frames %0d, blocks %0d %0d %0d %0d, time %0.1f ns", frames_checked, blocks_matched[0], blocks_matched[1],
-               blocks_matched[2], blocks_matched[3], $realtime);
-      $display("resets %0d, frames cut %0d, old frames finished after a core reset %0d, frames after a phy reset %0d",
-               resets, frames_cut, old_frames, resync_frames);
+      $display("frames %0d, blocks %0d %0d %0d %0d, time %0.1f ns", frames_checked, blocks_matched[0],
+               blocks_matched[1], blocks_matched[2], blocks_matched[3], $realtime);
+      $display("resets %0d, frames cut %0d, frames after a phy reset %0d", resets, frames_cut, resync_frames);
+      $display("old frames finished after a core reset %0d, the latest starting %0.1f ns after it", old_frames,
+               latest_old_start);
       $display("longest tready low with a word offered: %0d %0d %0d %0d cycles", longest_stall[0], longest_stall[1],
                longest_stall[2], longest_stall[3]);
       $display("BENCH PASS");

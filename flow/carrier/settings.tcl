@@ -37,9 +37,19 @@ set hold_strip 3.024
 # Power grid
 set strap_pitch 5.400
 
+# Spare cells: clusters on an 8.5 um grid, and for the saturation change one lane's detect and OR
+# gates beside each half of the compressor's input register
+set spare_pitch 8.5
+set spare_focus {
+  {^u_compressor\.input_data\[([0-9]|1[0-5])\]} {NOR4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L
+    NOR4xp25_ASAP7_75t_L NAND4xp25_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+  {^u_compressor\.input_data\[(1[6-9]|2[0-9]|3[01])\]} {NOR4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L
+    NOR4xp25_ASAP7_75t_L NAND4xp25_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+}
+
 # Placement
 set place_density 0.64
-set hold_margin 5
+set hold_margin 12
 set hold_guarded_ports {word_grant}
 
 # Clock tree: LVT buffers, leaf clusters of about 20 flops
@@ -54,7 +64,9 @@ set scan_domains {core_clk {0 1 2 3}}
 set scan_in_port scan_in
 set scan_out_port scan_out
 
-# Routing
+# Routing: signals and supplies on M1 to M6 only, clocks from M4 up
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer M4
 set top_supply_layer M6
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

@@ -13,6 +13,8 @@ repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 global_placement -timing_driven -density $place_density
 
+# Spares first, so that their flops join the chains
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Legal now, so that the checks after this stage see every cell in a row

@@ -45,3 +45,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+
+# Spare gates of one cluster, beside one scan flop. Two NOR4 a cluster, because the planned
+# saturation change needs eight of them near one register.
+set spare_gates [lmap name {NAND2x1 NOR2x1 AOI22x1 OAI22x1 INVx1 AND2x2 NOR4xp25 NOR4xp25 NAND4xp25} {
+  string cat $name _ASAP7_75t_L
+}]
+
+# Fill: plain fillers, down to one site, so that every row is filled
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,4 +1,4 @@
-# Timing of one checkpoint in one mode, with the mode's own SDC and placement parasitics
+# Timing of one checkpoint in one mode, with the mode's own SDC
 source [file dirname [info script]]/open.tcl
 set mode $::env(MODE)
 set stage [file rootname $::env(CHECKPOINT)]
@@ -10,7 +10,15 @@ read_constraints $mode
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Parasitics: extracted once routed, from global routing before that, else from placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which leaves the gated
 # registers untimed in shift. This report holds only the flops' SE pins at 1 instead.

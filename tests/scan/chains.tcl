@@ -80,7 +80,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chains, one record a stage: chain, kind, name, inverters before it, block pins
 set handle [open $::env(SCAN_TRACE) w]
 puts $handle "flops [dict size $scan_flops]"
 
@@ -101,12 +100,12 @@ foreach inst [$block getInsts] {
     puts $handle "enable [$inst getName]"
   }
 }
+# Chains, one record a stage: chain, kind, name, inverters before it, block pins
 foreach bterm [$block getBTerms] {
   if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> chain]} {
     continue
   }
   set net [$bterm getNet]
-  set seen 0
   while {1} {
     if {$net eq "NULL"} {
       puts $handle "$chain end open"
@@ -139,7 +138,6 @@ foreach bterm [$block getBTerms] {
     }
     dict set scan_flops $name 1
     puts $handle "$chain flop $name $inversions"
-    incr seen
     set net [[[$block findInst $name] findITerm QN] getNet]
   }
 }

@@ -1,0 +1,11 @@
+# Fill and the final database. Taps stay, and every gap in a row gets a filler cell.
+source [file dirname [info script]]/open.tcl
+open_checkpoint 6_2_route.odb
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+report_design_area
+write_db $build/6_final.odb
+write_def $build/6_final.def

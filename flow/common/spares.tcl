@@ -1,0 +1,163 @@
+# Spare cells, placed after global placement on a regular grid. Each cluster is one scan flop, the gates
+# of spare_gates and a tie cell that holds every spare input low. The flop joins the clock port's net and
+# the scan enable here, and the chains and the tree later. Gates and ties are dont_touch so that repair
+# leaves them alone. The flop is not, because the tree builder stops on a dont_touch sink (ODB-0370).
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tie_master [$db findMaster [lindex $tie_low 0]]
+set flop_master [$db findMaster $scan_flop]
+set clock_net [[$block findBTerm $clock_port] getNet]
+set enable_net [[$block findBTerm $scan_enable] getNet]
+
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Places keep-out: macros with their ring, and every placement blockage
+set keep_out {}
+set ring [ord::microns_to_dbu $macro_keepout]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+      [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc kept_out {x y} {
+  global keep_out
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set cluster_area [master_area $flop_master]
+foreach name $spare_gates {
+  set cluster_area [expr {$cluster_area + [master_area [$db findMaster $name]]}]
+}
+
+# A level without its own pitch gets one for 3.5% of its cell area, capped at 14 um so that every cell
+# keeps a cluster well within 20 um.
+set core [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+if {![info exists spare_pitch]} {
+  set spare_share 0.035
+  set clusters [expr {ceil($spare_share * $cell_area / $cluster_area)}]
+  set spare_pitch [expr {min(14.0, sqrt($core_width * $core_height / $clusters))}]
+  utl::warn FLW 40 "Spares: no spare_pitch for this level, [format %.1f $spare_pitch] um from a share of $spare_share."
+}
+
+# A tied cluster of cells in one row from (x, y); the first cell of the list starts there.
+proc place_cluster {prefix x y masters} {
+  global block db tie_master flop_master clock_net enable_net site_width
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  [$tie findITerm [lindex $::tie_low 1]] connect $tie_net
+  $tie setDoNotTouch 1
+
+  set cells {}
+  set index 0
+  foreach name $masters {
+    set master [$db findMaster $name]
+    if {$master eq $flop_master} {
+      set inst [odb::dbInst_create $block $master ${prefix}_flop]
+      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm SE] connect $enable_net
+      [$inst findITerm D] connect $tie_net
+    } else {
+      set inst [odb::dbInst_create $block $master ${prefix}_g$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+      incr index
+    }
+    lappend cells $inst
+  }
+  lappend cells $tie
+  $tie_net setDoNotTouch 1
+
+  set left [ord::microns_to_dbu $x]
+  set row [ord::microns_to_dbu $y]
+  foreach inst $cells {
+    $inst setLocation $left $row
+    $inst setPlacementStatus PLACED
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  }
+  return [llength $cells]
+}
+
+# Grid: points at the centres of equal tiles of about spare_pitch, each cluster centred on its point
+set columns [expr {max(1, round($core_width / $spare_pitch))}]
+set rows [expr {max(1, round($core_height / $spare_pitch))}]
+set step_x [expr {$core_width / $columns}]
+set step_y [expr {$core_height / $rows}]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set cluster_width 0.0
+foreach name [concat [list $scan_flop] $spare_gates [lindex $tie_low 0]] {
+  set cluster_width [expr {$cluster_width + [ord::dbu_to_microns [[$db findMaster $name] getWidth]]}]
+}
+
+set clusters 0
+set skipped 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$core_left + ($column + 0.5) * $step_x}]
+    set y [expr {$core_bottom + ($row + 0.5) * $step_y}]
+    if {[kept_out [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]} {
+      incr skipped
+      continue
+    }
+    set x [expr {$core_left + round(($x - $cluster_width / 2 - $core_left) / $site_width) * $site_width}]
+    set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height) * $row_height}]
+    place_cluster spare_${column}_$row $x $y [concat [list $scan_flop] $spare_gates]
+    incr clusters
+  }
+}
+
+# Extra gates beside named registers, for a planned change that needs more of a kind than the grid
+# leaves near them. The gates go at the registers' centre. Names are matched without the escapes
+# that the database keeps before brackets.
+set focus_index 0
+if {[info exists spare_focus]} {
+  foreach {pattern masters} $spare_focus {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      utl::error FLW 41 "Spares: no instance matches $pattern."
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height) * $row_height}]
+    place_cluster spare_focus$focus_index $x $y $masters
+    utl::info FLW 42 "Spares: [llength $masters] gates beside $pattern at [format {%.1f %.1f} $x $y] um."
+    incr focus_index
+  }
+}
+
+utl::info FLW 43 [format "Spares: %d clusters on a %.2f x %.2f um grid (%d points kept out), %.1f um2 each." \
+  $clusters $step_x $step_y $skipped $cluster_area]

@@ -1,0 +1,97 @@
+Runs
+====
+
+One row a run of the flow. WNS and TNS are setup at SS in ``func`` mode, hold is at FF, all in ps, from the
+flow's own reports (ideal clocks before the clock tree, propagated after). Overflow is the global router's, DRC the
+detailed router's count. Area is standard-cell area in um2, utilization as the plan defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Netlist
+     - Core (um)
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Util.
+   * - S1
+     - carrier
+     - stand-in, 3,095 flops
+     - 108.00 x 72.09
+     - global place
+     - -415.2
+     - -327,990
+     - 
+     - 
+     - 
+     - 3,770
+     - 60.3%
+   * - R1a
+     - carrier
+     - RTL, ``scan_en`` free
+     - 108.00 x 72.09
+     - global place
+     - -744.7
+     - -482,032
+     - 
+     - 
+     - 
+     - 2,836
+     - 48.3%
+   * - R1
+     - carrier
+     - RTL
+     - 108.00 x 72.09
+     - place
+     - +42.0
+     - 0
+     - +4.7
+     - 0
+     - 
+     - 2,880
+     - 48.8%
+   * - R2
+     - carrier
+     - RTL, 21,029 cells
+     - 105.30 x 70.47
+     - place
+     - +50.6
+     - 0
+     - +4.7
+     - 0
+     - 
+     - 2,882
+     - 51.3%
+   * - R3
+     - carrier
+     - as R2
+     - 105.30 x 70.47
+     - clock tree
+     - +9.3
+     - 0
+     - +5.0
+     - 
+     - 
+     - 2,970
+     - 52.5%
+   * - R4
+     - carrier
+     - as R2, hold guard on ``word_grant``
+     - 105.30 x 70.47
+     - clock tree
+     - +42.9
+     - 0
+     - +5.0
+     - 0
+     - 
+     - 2,970
+     - 52.5%
+
+Records of the runs that decided something: :doc:`carrier_scan_enable`, :doc:`carrier_outline`,
+:doc:`carrier_grant_hold`.
