@@ -26,30 +26,39 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # input net, so that the SRAM sits at the depth of the flops around it. Hung straight on a leaf, its
 # 25 fF pin took that leaf's slew over 120 ps at SS.
 set leaf_buffers {}
+set depths {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set leaf [$driver getInst]
-  if {[dict exists $leaf_buffers [$leaf getName]]} continue
+  if {[dict exists $depths [$leaf getName]]} continue
 
-  # Leaves behind a clock gate are left out.
+  # Buffers up to the clock port. Leaves behind a clock gate are left out.
   set stage $leaf
+  set depth 0
   while {[string match BUF* [[$stage getMaster] getName]]} {
+    incr depth
     set upstream [[[$stage findITerm A] getNet] getFirstOutput]
     if {$upstream eq "NULL"} break
     set stage [$upstream getInst]
   }
+  dict set depths [$leaf getName] $depth
   if {[string match BUF* [[$stage getMaster] getName]]} {
-    dict set leaf_buffers [$leaf getName] $leaf
+    dict lappend leaf_buffers $depth $leaf
   }
 }
+
+# Only the deepest leaves count, because the builder also hangs a few flops on buffers higher up.
+set deepest [tcl::mathfunc::max {*}[dict keys $leaf_buffers]]
+set leaf_buffers [dict get $leaf_buffers $deepest]
+
 set index 0
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   set best 1e12
-  dict for {name buffer} $leaf_buffers {
+  foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best} {

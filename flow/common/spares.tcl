@@ -13,7 +13,7 @@ proc master_area {master} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Places keep-out: macros with their ring, and every placement blockage
+# Keep-outs: macros with their ring, and every placement blockage
 set keep_out {}
 set ring [ord::microns_to_dbu $macro_keepout]
 set cell_area 0.0
@@ -32,15 +32,39 @@ foreach blockage [$block getBlockages] {
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc kept_out {x y} {
-  global keep_out
-  foreach box $keep_out {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
+# A grid point inside a keep-out moves just past the nearest edge that leaves it in the core, so that
+# the cells around macros keep their clusters. Units are database units.
+proc free_point {x y margin_x margin_y} {
+  global keep_out core
+  for {set round 0} {$round < 4} {incr round} {
+    set inside ""
+    foreach box $keep_out {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside $box
+        break
+      }
     }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    lassign $inside x0 y0 x1 y1
+    set best ""
+    foreach candidate [list [list [expr {$x0 - $margin_x}] $y] [list [expr {$x1 + $margin_x}] $y] \
+        [list $x [expr {$y0 - $margin_y}]] [list $x [expr {$y1 + $margin_y}]]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $cx $cy $distance]
+      }
+    }
+    if {$best eq ""} {
+      return ""
+    }
+    lassign $best x y
   }
-  return 0
+  return ""
 }
 
 set cluster_area [master_area $flop_master]
@@ -62,10 +86,10 @@ if {![info exists spare_pitch]} {
 
 # A tied cluster of cells in one row from (x, y); the first cell of the list starts there.
 proc place_cluster {prefix x y masters} {
-  global block db tie_master flop_master clock_net enable_net site_width
+  global block db tie_master tie_low flop_master clock_net enable_net
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
-  [$tie findITerm [lindex $::tie_low 1]] connect $tie_net
+  [$tie findITerm [lindex $tie_low 1]] connect $tie_net
   $tie setDoNotTouch 1
 
   set cells {}
@@ -99,7 +123,6 @@ proc place_cluster {prefix x y masters} {
     $inst setPlacementStatus PLACED
     set left [expr {$left + [[$inst getMaster] getWidth]}]
   }
-  return [llength $cells]
 }
 
 # Grid: points at the centres of equal tiles of about spare_pitch, each cluster centred on its point
@@ -114,18 +137,26 @@ foreach name [concat [list $scan_flop] $spare_gates [lindex $tie_low 0]] {
   set cluster_width [expr {$cluster_width + [ord::dbu_to_microns [[$db findMaster $name] getWidth]]}]
 }
 
+set margin_x [ord::microns_to_dbu [expr {$cluster_width / 2 + 0.5}]]
+set margin_y [ord::microns_to_dbu 0.5]
 set clusters 0
-set skipped 0
+set moved 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$core_left + ($column + 0.5) * $step_x}]
-    set y [expr {$core_bottom + ($row + 0.5) * $step_y}]
-    if {[kept_out [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]} {
-      incr skipped
+    set x [ord::microns_to_dbu [expr {$core_left + ($column + 0.5) * $step_x}]]
+    set y [ord::microns_to_dbu [expr {$core_bottom + ($row + 0.5) * $step_y}]]
+    set point [free_point $x $y $margin_x $margin_y]
+    if {$point eq ""} {
+      utl::warn FLW 44 "Spares: no room for the cluster of grid point $column $row."
       continue
     }
-    set x [expr {$core_left + round(($x - $cluster_width / 2 - $core_left) / $site_width) * $site_width}]
-    set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height) * $row_height}]
+    if {$point ne [list $x $y]} {
+      incr moved
+    }
+    lassign $point x y
+    set x [expr {[ord::dbu_to_microns $x] - $cluster_width / 2}]
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    set y [expr {$core_bottom + floor(([ord::dbu_to_microns $y] - $core_bottom) / $row_height) * $row_height}]
     place_cluster spare_${column}_$row $x $y [concat [list $scan_flop] $spare_gates]
     incr clusters
   }
@@ -159,5 +190,5 @@ if {[info exists spare_focus]} {
   }
 }
 
-utl::info FLW 43 [format "Spares: %d clusters on a %.2f x %.2f um grid (%d points kept out), %.1f um2 each." \
-  $clusters $step_x $step_y $skipped $cluster_area]
+utl::info FLW 43 [format "Spares: %d clusters on a %.2f x %.2f um grid (%d moved out of keep-outs), %.1f um2 each." \
+  $clusters $step_x $step_y $moved $cluster_area]
