@@ -154,6 +154,9 @@ $(eval $(call level_flow,carrier,CARRIER))
 # Top level
 include flow/top/top.mk
 
+# Revision B1
+include eco/b1.mk
+
 # CI
 # Synthesis through global placement of the partition. Each stage stops on an unconstrained endpoint,
 # a constraint that matches nothing or an unconnected supply, and the check on an illegal macro.
@@ -178,5 +181,5 @@ ci-early: ci-flow top-synth
 	signoff run signoff/iqp_carrier.toml --early $(CARRIER_BUILD)/4_1_global.odb
 	signoff run signoff/iqp_top.toml --early $(TOP_BUILD)/1_synth.v
 
-ci: ci-model ci-function ci-taps12 ci-flow ci-early
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-model ci-function b1-function ci-taps12 ci-flow ci-early
+	@echo "ci: 6 passed, 0 failed"

@@ -38,7 +38,7 @@ the plan, or states why it did not, and names the bench run or flow run that cov
      - high
      - Exponent is the smallest e from 0 to 7 with every value divided by 2^e, truncated toward zero, in
        [-256, 255]. A0 gives -256, B1 gives -255.
-     - ``carrier:saturation``, model self-test
+     - ``carrier:saturation`` on A0, and with ``+rev=b1`` on the patched RTL, model self-test
    * - DR4
      - 13 to 15 taps leave taps out with TAPS/4 lanes, and at 12 taps four to a word one cycle needs two words.
      - medium
@@ -55,14 +55,14 @@ the plan, or states why it did not, and names the bench run or flow run that cov
      - high
      - The compressor's input register loads straight from the FIR's output register (at least 200 ps of slack),
        and mute gates the D input of ``slot_sel``, off the loop.
-     - trial ECO scripts on the routed A0 database (open)
+     - trial ECO scripts on the routed A0 database, timed at SS (open until the routed A0 database exists)
    * - DR7
      - A mute in mid-block sends fill where data is expected, and the tail of the cut block follows the unmute, so
        the receiver loses block alignment.
      - medium
      - The header carries each carrier's word offset at the frame start and, from R3, a bit for fill inside a
        block in the previous frame.
-     - B1 bench with the mute patch (open)
+     - ``top:mute`` with ``+rev=b1`` on the patched RTL
    * - DR8
      - A coefficient write right after the disable meets the FIR's read of the single-port SRAM, and the dropped
        write's error had no way out of the partition.
@@ -102,7 +102,7 @@ the plan, or states why it did not, and names the bench run or flow run that cov
      - medium
      - A header bit for each carrier reports fill inside a block in the previous frame, judged from the schedule
        before the mute gate. It is built in A0.
-     - B1 bench with the mute patch (open); A0 ``top:workload`` checks the bit stays 0
+     - ``top:mute`` with ``+rev=b1`` on the patched RTL; every A0 top run checks that the bit stays 0
    * - R4
      - A write pointer published every 64 entries changes two Gray bits at once, so the PHY side can decode a
        false count and send stale entries.

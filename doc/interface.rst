@@ -473,9 +473,13 @@ Revision B1
 
 B1 makes two changes, both built from spare cells on the A0 layout.
 
-Mute: ``TOP_CTRL`` bit 4+K mutes carrier K. From K's next slot on, K's slots carry fill, and its block FIFO keeps
-filling, so it may overflow. When the bit is cleared, K's words go out again from its next slot, beginning with the
-remainder of the block that the mute cut. The header's fill-inside-a-block bit marks the affected frames.
+Mute: ``TOP_CTRL`` bit 4+K mutes carrier K. Every ``TOP_CTRL`` write replaces the mute bits, so a write of run or
+swap must repeat them. From K's next slot on, and at most 512 cycles after the top has taken the write, K's slots
+carry fill, and its block FIFO keeps filling, so it may overflow. When the bit is cleared, K's words go out again
+from its next slot, beginning with the remainder of the block that the mute cut. The header's fill-inside-a-block
+bit marks the frames in which a block was cut, and a mute that falls between two blocks sets no bit. Because a
+zero data word cannot be told from fill, a receiver that sees the bit discards carrier K's blocks from the first
+zero word inside a block in the marked frame, and realigns from the offsets of the next header.
 
 Saturation: in every partition, an I or Q value of -32768 is replaced by -32767 at the compressor input, so that
 its mantissa at e = 7 is -255 rather than -256.

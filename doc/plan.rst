@@ -115,6 +115,62 @@ frame has been published. Each reset is asserted asynchronously and released thr
 domain. The core reset then passes through a register at the top and a second one inside each partition, so the
 partition sees a synchronous ``rst_n``.
 
+Output FIFO across the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds two frame slots of 64 entries, and address bit 6 picks the slot. The write side writes frame n into
+slot n mod 2 and publishes it by stepping a 2-bit Gray count (00, 01, 11, 10) in the same edge that writes the last
+entry. The read side reads a frame whenever that count is ahead of its own, and steps its own count after the
+frame's last entry. The write side starts a frame only when a slot is free, and otherwise drops the frame whole.
+Every signal below leaves a flop and crosses through its own two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``write_gray[1:0]``
+     - core to phy
+     - frames published
+   * - ``write_up``
+     - core to phy
+     - the write side offers the link, so its count is valid
+   * - ``read_gray[1:0]``
+     - phy to core
+     - frames read
+   * - ``read_up``
+     - phy to core
+     - the read side is linked, 0 when idle
+   * - ``read_reset``
+     - phy to core
+     - set by a phy reset, cleared once ``write_up`` has been seen low
+
+The write side is down after a core reset or once it sees ``read_reset``, and then drops the frame that it is
+writing. While down and seeing ``read_up`` low, it steps ``write_gray`` back to 00 one bit at a time. It raises
+``write_up`` when it sees ``read_up`` and ``read_reset`` low with its count at 00, and counts as linked once it sees
+``read_up`` high. The walk starts no frame after a core reset until the link is up.
+
+The read side waits after a phy reset until it sees ``write_up`` low, then idles. It links when it sees ``write_up``
+high with its own count at 00, and reads slot (read count mod 2) as 64 entries on consecutive cycles. When
+``write_up`` falls it finishes the frame that it is reading, starts no other, steps its count back to 00 and drops
+``read_up``, which is its report that it is idle.
+
+This is safe for any interleaving of the two resets:
+
+- Both counts move only by a Gray step, or by the rule next = {g1 & g0, 0}, which also runs in reset and takes any
+  start value to 00 one bit per edge. No count ever changes two bits at once.
+- A count returns to 00 only while the other side ignores it. The read side looks at ``write_gray`` only while
+  linked and seeing ``write_up`` high, and the write side steps ``write_gray`` only after seeing ``read_up`` low.
+  The same holds the other way.
+- ``write_up`` rises at least one ``core_clk`` cycle after ``write_gray`` reaches 00, and the read side starts
+  reading at least one ``phy_clk`` cycle after it links. That tolerates about 3.8 ns of skew between the crossing
+  paths, which the constraints bound to one ``core_clk`` period.
+- The last entry is written in the edge that steps ``write_gray``, and read two or more ``phy_clk`` edges later. A
+  slot is rewritten only after the new ``read_gray`` has been seen.
+- Every level is held until the other side has acknowledged it, so the handshake completes for a reset of any
+  length and does not rely on the 100 ns minimum.
+
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -176,8 +232,18 @@ partitions, over the core area, at the end of the flow.
 Partition
 ~~~~~~~~~
 
-At about 0.12 um2 a cell after scan, tree and repair, 27,000 cells take 3,300 um2, and the three macros 923 um2.
-At 54% the core is (3,300 + 923) / 0.54 = 7,820 um2, which at 1.5:1 is about 108 x 72 um.
+The plan started from 27,000 cells at about 0.12 um2 each after scan, tree and repair (3,300 um2) and the three
+macros' 923 um2, which at 54% needs 7,820 um2, about 108 x 72 um at 1.5:1. The first synthesis gave 21,029 cells at
+TAPS = 16. At placement the standard cells, taps and ties take 2,882 um2, and we allow 205 um2 more for the clock
+tree (25), hold buffers (60), spares at 3% (90) and repair after routing (30). That is 4,008 um2 with the macros,
+which needs 7,422 um2 at 54%. The core is 1,950 sites by 261 rows, 105.30 x 70.47 um (1.49:1), and the die adds
+0.54 um on every side, 106.38 x 71.55 um.
+
+TAPS stays at 16. At 12 taps the FIR loses a quarter of its lanes and the partition moves further from the planned
+27,000 cells, not nearer. In separate syntheses of the units, the resampler and FIR take about 15,100 cells, the
+compressor about 3,800, the block FIFO 930, the packer 500 and the stream input and configuration 350. The plan's
+27,000 cells also counted scan, tree and repair, which add about 1,000 cells here (21,861 instances after placement),
+so the partition is about a fifth smaller than planned, and the plan's size is corrected to about 22,000 cells.
 
 The stream and configuration logic sit in the west third, the sample history and multiply array in the middle, and
 the compressor, packer and block FIFO in the east third. The coefficient SRAM is flush with the north edge above the
@@ -189,10 +255,13 @@ with a core edge or at least 14 um from it, because a shorter row gets no tap.
 Top
 ~~~
 
-Four partitions of about 109 x 73 um, 913 um2 of macros and 1,400 um2 of the top's own cells need about
-65,700 um2 at 52%, about 181 x 362 um at 2:1. West to east there is a 15 um strip for the port buffers, the partition
-column (109 um wide, 4 x 73 um plus three 12 um channels, centred vertically), a 7 um gap for the clock spine and a
-50 um east region. The slot arbiter sits at mid-height against the column with the schedule SRAM beside it, the
+The plan started from four partitions of about 109 x 73 um, 913 um2 of macros and 1,400 um2 of the top's own
+cells, about 65,700 um2 at 52% or 181 x 362 um. The top's own logic synthesized to 2,745 cells (373 um2), because
+its datapath is one 32-bit word a cycle, and the partition came out at 106.38 x 71.55 um. The column of four
+partitions with three 11.87 um channels is 321.84 um tall, and a macro must be flush with the core edge or at least
+14 um from it, so the height is set by the column: the core is 174.96 x 350.46 um (3,240 sites by 1,298 rows). West
+to east there is a 14.96 um strip for the port buffers, the partition column, a 7 um gap for the clock spine and a
+46.6 um east region, narrowed from 50 um so that the top lands at 52.5% with the partitions counted as macros. The slot arbiter sits at mid-height against the column with the schedule SRAM beside it, the
 framer and FIFO write side east of them, the two FIFO macros next to the east edge, and ``phy_out`` between them and
 the ``phy_`` pins. ``carK_`` pins and the scan pins of chains 4K to 4K+3 are on the west edge opposite ``u_carK``'s
 stream pins.

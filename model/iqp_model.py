@@ -523,8 +523,9 @@ class FrameDecoder:
     Frames are given in order with the schedule that made each one (the active bank's 256
     entries). Fill is accepted only between blocks; a word inside a block is taken as data
     even when it is zero. With rev "b1", a carrier whose fill-inside bit is set in the next
-    header has the blocks that the previous frame cut discarded, and is realigned from the
-    header offsets. Errors raise FrameError.
+    header loses every block of the previous frame from its first zero word inside a block
+    on, and is realigned from the header offsets. blocks[k][suspect[k]:] still wait for that
+    header. Errors raise FrameError.
     """
 
     def __init__(self, rev="a0"):
@@ -565,19 +566,28 @@ class FrameDecoder:
     def _align(self, k, header):
         offset = len(self.partial[k]) if not self.skip[k] else (BLOCK_WORDS - self.skip[k]) % BLOCK_WORDS
         cut = (header.fill_inside >> k) & 1 and self.rev == "b1"
-        if cut and self.suspect[k] is not None:
+        if cut:
+            if self.suspect[k] is None:
+                raise FrameError("carrier %d: fill inside a block reported, but every word inside a block was data"
+                                 % k)
             del self.blocks[k][self.suspect[k]:]
-        self.suspect[k] = None
-        if cut or header.offsets[k] != offset:
-            if self.rev == "a0":
-                raise FrameError("carrier %d offset %d at frame start, expected %d"
-                                 % (k, header.offsets[k], offset))
             self.partial[k] = []
             self.skip[k] = (BLOCK_WORDS - header.offsets[k]) % BLOCK_WORDS
+        elif header.offsets[k] != offset:
+            raise FrameError("carrier %d offset %d at frame start, expected %d" % (k, header.offsets[k], offset))
+        self.suspect[k] = None
+
+    # A zero word inside a block may be fill, and from it on the frame's blocks are in doubt until the next
+    # header says whether the frame had fill inside a block.
+    def _doubt(self, k):
+        if self.suspect[k] is None:
+            self.suspect[k] = len(self.blocks[k])
 
     def _carrier_word(self, k, slot, word):
         if self.skip[k]:
             self.skip[k] -= 1
+            if word == FILL:
+                self._doubt(k)
             return
         if not self.partial[k]:
             if word == FILL:
@@ -586,10 +596,10 @@ class FrameDecoder:
                 if self.rev == "a0":
                     raise FrameError("slot %d: carrier %d word %08x where a header word is due"
                                      % (slot, k, word))
-                self.skip[k] = 0
+                self._doubt(k)
                 return
-        elif word == FILL and self.suspect[k] is None:
-            self.suspect[k] = len(self.blocks[k])
+        elif word == FILL:
+            self._doubt(k)
         self.partial[k].append(word)
         if len(self.partial[k]) == BLOCK_WORDS:
             self.blocks[k].append(self.partial[k])

@@ -288,6 +288,56 @@ def test_decoder_b1_mute_realigns():
     assert len(decoder.blocks[0]) > 40
 
 
+
+def test_decoder_b1_random_mutes():
+    # Mute windows of 5 to 700 slots over 14 frames, some cutting blocks, some ending inside a later frame
+    for seed in range(30):
+        generator = random.Random(seed)
+        blocks = []
+        for _ in range(200):
+            outputs = [(generator.randint(-3000, 3000), generator.randint(-3000, 3000)) for _ in range(12)]
+            blocks.append(m.block_words(outputs))
+        entries = [0] + [m.schedule_entry(generator.choice([0, 0, 1, None])) for _ in range(254)] + [0]
+        windows = []
+        start = 300
+        while start < 12 * 256:
+            begin = start + generator.randint(0, 400)
+            end = begin + generator.randint(5, 700)
+            windows.append((begin, end))
+            start = end + generator.randint(50, 400)
+        builder = m.FrameBuilder([[w for b in blocks for w in b]])
+        decoder = m.FrameDecoder("b1")
+        slots_in_doubt = 0
+        for f in range(14):
+            frame = builder.frame(entries, granted=lambda slot, k, f=f: not any(
+                begin <= f * 256 + slot < end for begin, end in windows))
+            header = decoder.decode(frame, entries)
+            if header.fill_inside & 1:
+                slots_in_doubt += sum(1 for e in entries if m.entry_carrier(e) == 0)
+        kept = decoder.blocks[0]
+        if decoder.suspect[0] is not None:
+            kept = kept[:decoder.suspect[0]]
+        assert m.is_subsequence(kept, blocks), seed
+        sent = builder.position[0] // m.BLOCK_WORDS
+        assert sent - len(kept) <= slots_in_doubt // m.BLOCK_WORDS + 3 * len(windows) + 2, seed
+
+
+def test_decoder_b1_reports_unseen_fill():
+    entries = [0] + [m.schedule_entry(0)] * 254 + [0]
+    block = m.block_words([(1, 1)] * 12)
+    builder = m.FrameBuilder([block * 80])
+    frame = builder.frame(entries)
+    lying = builder.frame(entries)
+    lying[0] |= 1 << 12
+    decoder = m.FrameDecoder("b1")
+    decoder.decode(frame, entries)
+    try:
+        decoder.decode(m.close_frame(lying[:255]), entries)
+    except m.FrameError:
+        pass
+    else:
+        raise AssertionError("fill-inside bit without fill not reported")
+
 def test_subsequence():
     assert m.is_subsequence([[1], [3]], [[1], [2], [3]])
     assert not m.is_subsequence([[3], [1]], [[1], [2], [3]])

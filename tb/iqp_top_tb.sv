@@ -184,6 +184,41 @@ module iqp_top_tb;
   logic [15:0] flag_moving = '0;
   int flag_deadline [16] = '{default: 0};
 
+  // Revision B1 mute
+  // Each change of a carrier's mute bit is an event. The exact check follows every way in which the frames seen so
+  // far can have come from the carrier's block words and its events, and drops a way once an event must have acted.
+  localparam int MUTE_EVENTS = 64;
+  localparam int WAYS = 32;
+  localparam int HELD_BLOCKS = 16;
+  string revision = "a0";
+  bit mute_checks = 0;
+  logic [3:0] mute_mask = '0;
+  int mute_events [4] = '{default: 0};
+  bit mute_value [4][MUTE_EVENTS] = '{default: '{default: 0}};
+  realtime mute_taken [4][MUTE_EVENTS] = '{default: '{default: 0}};
+  bit doubt [4] = '{default: 0};
+  int held_count [4] = '{default: 0};
+  logic [31:0] held [4][HELD_BLOCKS][7] = '{default: '{default: '{default: 0}}};
+  int cut_budget [4] = '{default: 0};
+  int cut_frames [4] = '{default: 0};
+  int cut_episodes [4] = '{default: 0};
+  bit cut_previous [4] = '{default: 0};
+  int blocks_discarded [4] = '{default: 0};
+  int cut_gaps [4] = '{default: 0};
+  int misaligned_words [4] = '{default: 0};
+  bit overflow_seen [4] = '{default: 0};
+  int way_count [4] = '{default: 0};
+  int way_position [4][WAYS] = '{default: '{default: 0}};
+  int way_event [4][WAYS] = '{default: '{default: 0}};
+  bit way_fill [4][WAYS] = '{default: '{default: 0}};
+  int way_gaps [4][WAYS] = '{default: '{default: 0}};
+  int next_count = 0;
+  int next_position [WAYS] = '{default: 0};
+  int next_event [WAYS] = '{default: 0};
+  bit next_fill [WAYS] = '{default: 0};
+  int next_gaps [WAYS] = '{default: 0};
+  bit ways_overflow = 0;
+
   // Schedules, in the bench's own copy of both banks. A schedule written into the shadow bank is held apart until
   // that bank is made active, because frames built from its old contents may still be on their way to the PHY.
   logic [2:0] bank_model [2][256] = '{default: '{default: 0}};
@@ -525,16 +560,25 @@ module iqp_top_tb;
       found = jump_start[k];
       match_stop[k] = jump_stop[k];
       jump_pending[k] = 1'b0;
-    end else if (gap_once[k] || gaps_allowed[k] > 0) begin
-      for (int position = match_position[k] + 1; position < match_stop[k] && found < 0; position++) begin
+    end else begin
+      for (int position = match_position[k] + 1; position <= match_position[k] + cut_budget[k] + 1 &&
+           position < match_stop[k] && found < 0 && cut_budget[k] > 0; position++) begin
         if (block_is(k, position)) begin
           found = position;
+          cut_gaps[k] += found - match_position[k];
         end
       end
-      if (found >= 0) begin
-        gaps_taken[k]++;
-        if (!gap_once[k]) begin
-          gaps_allowed[k]--;
+      if (found < 0 && (gap_once[k] || gaps_allowed[k] > 0)) begin
+        for (int position = match_position[k] + 1; position < match_stop[k] && found < 0; position++) begin
+          if (block_is(k, position)) begin
+            found = position;
+          end
+        end
+        if (found >= 0) begin
+          gaps_taken[k]++;
+          if (!gap_once[k]) begin
+            gaps_allowed[k]--;
+          end
         end
       end
     end
@@ -556,12 +600,166 @@ module iqp_top_tb;
                          expected[base + 2], expected[base + 3], expected[base + 4], expected[base + 5],
                          expected[base + 6]);
       fail($sformatf("carrier %0d frame %0d: block %s, expected block %0d %s%s", k, frame_count, received,
-                     match_position[k], wanted, gap_once[k] || gaps_allowed[k] > 0 ? " or a later one" : ""));
+                     match_position[k], wanted, gap_once[k] || gaps_allowed[k] > 0 ? " or a later one" :
+                     cut_budget[k] > 0 ? $sformatf(" or one of the %0d after it", cut_budget[k] + 1) : ""));
       return;
     end
     match_position[k] = found + 1;
+    cut_budget[k] = 0;
     gap_once[k] = 1'b0;
     blocks_matched[k]++;
+  endtask
+
+  // B1 receiver: a zero word inside a block may be fill, so the blocks completed after it wait for the next header.
+  // Its fill-inside-a-block bit then either throws them away and realigns from the offsets, or lets them be checked.
+  task automatic hold_block(int k);
+    if (held_count[k] == HELD_BLOCKS) begin
+      fail($sformatf("carrier %0d: more than %0d blocks held in one frame", k, HELD_BLOCKS));
+      return;
+    end
+    for (int w = 0; w < 7; w++) begin
+      held[k][held_count[k]][w] = block[k][w];
+    end
+    held_count[k]++;
+  endtask
+
+  task automatic receiver_header(int k, bit cut, int header_offset);
+    logic [31:0] in_progress [7];
+    if (cut) begin
+      if (!doubt[k]) begin
+        fail($sformatf("frame %0d: carrier %0d has its fill-inside-a-block bit set, but no zero word inside a block",
+                       frame_count, k));
+      end
+      blocks_discarded[k] += held_count[k];
+      cut_budget[k] += held_count[k] + 1;
+      offset[k] = header_offset;
+      partial[k] = header_offset != 0;
+      cut_frames[k]++;
+      if (!cut_previous[k]) begin
+        cut_episodes[k]++;
+      end
+    end else begin
+      for (int w = 0; w < 7; w++) begin
+        in_progress[w] = block[k][w];
+      end
+      for (int i = 0; i < held_count[k]; i++) begin
+        for (int w = 0; w < 7; w++) begin
+          block[k][w] = held[k][i][w];
+        end
+        block_done(k);
+      end
+      for (int w = 0; w < 7; w++) begin
+        block[k][w] = in_progress[w];
+      end
+    end
+    cut_previous[k] = cut;
+    held_count[k] = 0;
+    doubt[k] = 1'b0;
+  endtask
+
+  // Exact check: a way is the carrier's word position, the events it has taken, whether the frame so far had fill
+  // inside a block, and the block gaps taken after an overflow
+  function automatic void next_add(int position, int event_index, bit fill, int gaps);
+    for (int i = 0; i < next_count; i++) begin
+      if (next_position[i] == position && next_event[i] == event_index && next_fill[i] == fill &&
+          next_gaps[i] == gaps) begin
+        return;
+      end
+    end
+    if (next_count == WAYS) begin
+      ways_overflow = 1'b1;
+      return;
+    end
+    next_position[next_count] = position;
+    next_event[next_count] = event_index;
+    next_fill[next_count] = fill;
+    next_gaps[next_count] = gaps;
+    next_count++;
+  endfunction
+
+  function automatic void way_step(int k, int position, int event_index, bit fill, int gaps, logic [31:0] word);
+    int stop;
+    int base;
+    stop = 7 * match_stop[k];
+    base = k * MAX_WORDS;
+    if (mute_value[k][event_index]) begin
+      if (word === 32'd0) begin
+        next_add(position, event_index, fill | (position % 7 != 0), gaps);
+      end
+      return;
+    end
+    if (position < stop && word === expected[base + position]) begin
+      next_add(position + 1, event_index, fill, gaps);
+    end
+    if (position % 7 == 0 && word === 32'd0) begin
+      next_add(position, event_index, fill, gaps);
+    end
+    if (position % 7 == 0 && overflow_seen[k] && word[31:28] === 4'ha &&
+        (position >= stop || word !== expected[base + position])) begin
+      for (int q = position / 7 + 1; 7 * q < stop; q++) begin
+        if (expected[base + 7 * q] === word) begin
+          next_add(7 * q + 1, event_index, fill, gaps + 1);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  task automatic ways_show(int k);
+    for (int i = 0; i < way_count[k]; i++) begin
+      $display("  carrier %0d way %0d: word %0d (block %0d offset %0d), event %0d of %0d (muted %0d), fill %0d",
+               k, i, way_position[k][i], way_position[k][i] / 7, way_position[k][i] % 7, way_event[k][i],
+               mute_events[k], mute_value[k][way_event[k][i]], way_fill[k][i]);
+    end
+  endtask
+
+  task automatic ways_take(int k, string where);
+    if (ways_overflow) begin
+      fail($sformatf("carrier %0d: more than %0d ways %s", k, WAYS, where));
+    end
+    if (next_count == 0) begin
+      $display("carrier %0d: no way explains %s; the ways before it:", k, where);
+      ways_show(k);
+      fail($sformatf("frame %0d: carrier %0d: %s does not follow from its blocks and mute writes", frame_count, k,
+                     where));
+    end
+    for (int i = 0; i < next_count; i++) begin
+      way_position[k][i] = next_position[i];
+      way_event[k][i] = next_event[i];
+      way_fill[k][i] = next_fill[i];
+      way_gaps[k][i] = next_gaps[i];
+    end
+    way_count[k] = next_count;
+    ways_overflow = 1'b0;
+  endtask
+
+  task automatic exact_word(int k, int slot, logic [31:0] word);
+    next_count = 0;
+    for (int i = 0; i < way_count[k]; i++) begin
+      way_step(k, way_position[k][i], way_event[k][i], way_fill[k][i], way_gaps[k][i], word);
+      if (way_event[k][i] < mute_events[k]) begin
+        way_step(k, way_position[k][i], way_event[k][i] + 1, way_fill[k][i], way_gaps[k][i], word);
+      end
+    end
+    ways_take(k, $sformatf("slot %0d word %08x", slot, word));
+  endtask
+
+  // An event must have acted two frames after its write was taken
+  task automatic exact_header(int k, int header_offset, bit fill);
+    int required;
+    required = 0;
+    for (int e = 1; e <= mute_events[k]; e++) begin
+      if (sof_time >= mute_taken[k][e] + 512.0 * core_period) begin
+        required = e;
+      end
+    end
+    next_count = 0;
+    for (int i = 0; i < way_count[k]; i++) begin
+      if (way_position[k][i] % 7 == header_offset && way_fill[k][i] == fill && way_event[k][i] >= required) begin
+        next_add(way_position[k][i], way_event[k][i], 1'b0, way_gaps[k][i]);
+      end
+    end
+    ways_take(k, $sformatf("header offset %0d, fill-inside bit %0d, event %0d acted", header_offset, fill, required));
   endtask
 
   task automatic check_frame();
@@ -569,6 +767,7 @@ module iqp_top_tb;
     int count;
     int offsets [4];
     bit continuation;
+    logic [3:0] cut;
     bit new_epoch;
     bit old_frame;
     int gap;
@@ -588,9 +787,10 @@ module iqp_top_tb;
     header = frame[0];
     count = int'(header[31:28]);
     continuation = have_previous != 0 && count == (previous_count + 1) % 16;
+    cut = mute_checks ? header[15:12] : 4'b0000;
     for (int c = 0; c < 4; c++) begin
       offsets[c] = int'(header[16 + 3 * c +: 3]);
-      if (offsets[c] != offset[c]) begin
+      if (offsets[c] != offset[c] && !cut[c]) begin
         continuation = 1'b0;
       end
     end
@@ -650,8 +850,11 @@ module iqp_top_tb;
     have_previous = 1;
     previous_count = count;
 
-    // Flags, bank and the fill-inside-a-block bits
+    // Flags, bank and the fill-inside-a-block bits, which the exact check judges in the mute run
     for (int b = 0; b < 16 && !old_frame; b++) begin
+      if (mute_checks && b >= 12) begin
+        continue;
+      end
       if (flag_moving[b]) begin
         if (header[b] == flag_expect[b]) begin
           flag_moving[b] = 1'b0;
@@ -667,6 +870,15 @@ module iqp_top_tb;
       end
     end
     frame_bank = int'(header[FLAG_BANK]);
+    if (mute_checks) begin
+      for (int c = 0; c < 4; c++) begin
+        if (header[FLAG_OVERFLOW + c]) begin
+          overflow_seen[c] = 1'b1;
+        end
+        exact_header(c, offsets[c], header[12 + c]);
+        receiver_header(c, cut[c], offsets[c]);
+      end
+    end
 
     // Payload against the schedule of the header's bank
     for (int c = 0; c < 4; c++) begin
@@ -683,13 +895,23 @@ module iqp_top_tb;
         continue;
       end
       k = int'(entry[1:0]);
+      if (mute_checks) begin
+        exact_word(k, s, word);
+      end
       if (offset[k] == 0 && word === 32'd0) begin
         frame_fills[k]++;
         continue;
       end
       if (offset[k] == 0 && word[31:28] !== 4'ha) begin
+        if (mute_checks && doubt[k]) begin
+          misaligned_words[k]++;
+          continue;
+        end
         fail($sformatf("frame %0d slot %0d: carrier %0d word %08x where a block header word or fill is due",
                        frame_count, s, k, word));
+      end
+      if (mute_checks && word === 32'd0) begin
+        doubt[k] = 1'b1;
       end
       frame_words[k]++;
       block[k][offset[k]] = word;
@@ -697,7 +919,11 @@ module iqp_top_tb;
       if (offset[k] == 7) begin
         offset[k] = 0;
         if (!partial[k]) begin
-          block_done(k);
+          if (mute_checks && doubt[k]) begin
+            hold_block(k);
+          end else begin
+            block_done(k);
+          end
         end
         partial[k] = 1'b0;
       end
@@ -1139,7 +1365,7 @@ module iqp_top_tb;
     reg_write(2, 9'h0f0, 32'hffff_ffff);
     cfg_push(0, 32'h0000_0002, 1'b1);
     reg_write(3, 9'h1f0, 32'h0000_0003);
-    reg_write(0, TOP_CTRL, 32'h0000_00f1);
+    reg_write(0, TOP_CTRL, revision == "b1" ? 32'hffff_ff0d : 32'h0000_00f1);
     for (int k = 0; k < 4; k++) begin
       flag_change(FLAG_ERROR + k, 1'b1, 3);
     end
@@ -1229,6 +1455,108 @@ module iqp_top_tb;
     final_checks(20);
   endtask
 
+  // TOP_CTRL with run set, the swap bit clear and random unused bits
+  task automatic mute_write(int k, logic [3:0] mask);
+    logic [31:0] data;
+    bit changed [4];
+    data = random_word();
+    data[7:4] = mask;
+    data[1:0] = 2'b01;
+    reg_write(k, TOP_CTRL, data);
+    for (int c = 0; c < 4; c++) begin
+      changed[c] = mask[c] != mute_mask[c];
+      if (changed[c]) begin
+        if (mute_events[c] == MUTE_EVENTS - 1) begin
+          fail($sformatf("carrier %0d: more than %0d mute changes", c, MUTE_EVENTS - 1));
+        end else begin
+          mute_events[c]++;
+          mute_value[c][mute_events[c]] = mask[c];
+          mute_taken[c][mute_events[c]] = 1.0e9;
+        end
+      end
+    end
+    mute_mask = mask;
+    wait_cfg(k);
+    for (int c = 0; c < 4; c++) begin
+      if (changed[c]) begin
+        mute_taken[c][mute_events[c]] = $realtime;
+      end
+    end
+    if (verbose) begin
+      $display("%0.1f ns: mute %b through carrier %0d", $realtime, mask, k);
+    end
+  endtask
+
+  task automatic test_mute();
+    logic [3:0] mask;
+    int victim;
+    int other;
+    mix_samples = 1'b1;
+    address_noise = 1'b1;
+    start_traffic(0, SCHED_EVEN, 1'b0, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      way_count[k] = 1;
+      way_position[k][0] = 7 * epoch_block_start[k];
+      way_event[k][0] = 0;
+    end
+    mute_checks = 1'b1;
+    wait_frames(3, 3000.0);
+
+    // Sets of carriers muted for part of a frame or across frames, then unmuted in full or in part. Every carrier is
+    // in three of the sets.
+    for (int i = 0; i < 12; i++) begin
+      mask = 4'(1 << (i % 4)) | 4'(random_word());
+      mute_write(random_below(4), mask);
+      wait_cycles(random_below(2) == 0 ? 40 + random_below(160) : 300 + random_below(500));
+      mute_write(random_below(4), random_below(3) == 0 ? mask & 4'(random_word()) : 4'b0000);
+      wait_cycles(100 + random_below(200));
+
+      // Other top registers, written with bits 7:4 set, leave the mute bits alone
+      if (i % 4 == 3) begin
+        reg_write(random_below(4), TOP_FLAGS_CLEAR, 32'hffff_fff0);
+        reg_write(random_below(4), SCHED_ADDR, 32'hffff_fff0 | 32'(random_below(16)));
+      end
+    end
+    mute_write(random_below(4), 4'b0000);
+    wait_frames(3, 3000.0);
+
+    // One carrier muted until its block FIFO overflows, with another muted for a while and the first rewritten
+    victim = random_below(2);
+    other = 2 + random_below(2);
+    gaps_allowed[victim] = 1;
+    mute_write(2, 4'(1 << victim));
+    flag_change(FLAG_OVERFLOW + victim, 1'b1, 20);
+    wait_frames(6, 3000.0);
+    mute_write(3, 4'(1 << victim) | 4'(1 << other));
+    wait_cycles(200 + random_below(400));
+    mute_write(0, 4'(1 << victim));
+    wait_frames(11, 4000.0);
+    mute_write(1, 4'b0000);
+    wait_frames(22, 7000.0);
+    reg_write(victim, FLAGS_CLEAR, 32'h1);
+    flag_change(FLAG_OVERFLOW + victim, 1'b0, 4);
+    wait_frames(4, 3000.0);
+
+    for (int k = 0; k < 4; k++) begin
+      $display("carrier %0d: %0d mute changes, %0d cuts over %0d frames, %0d held blocks thrown away", k,
+               mute_events[k], cut_episodes[k], cut_frames[k], blocks_discarded[k]);
+      $display("carrier %0d: %0d blocks skipped after cuts, %0d words dropped while misaligned, %0d ways left", k,
+               cut_gaps[k], misaligned_words[k], way_count[k]);
+      if (cut_episodes[k] < 2) begin
+        fail($sformatf("carrier %0d: only %0d mutes cut a block", k, cut_episodes[k]));
+      end
+      for (int i = 0; i < way_count[k]; i++) begin
+        if (way_gaps[k][i] != (k == victim ? 1 : 0)) begin
+          fail($sformatf("carrier %0d: %0d gaps in its blocks", k, way_gaps[k][i]));
+        end
+      end
+    end
+    if (gaps_taken[victim] != 1) begin
+      fail($sformatf("carrier %0d: %0d gaps after the overflow", victim, gaps_taken[victim]));
+    end
+    final_checks(30);
+  endtask
+
   task automatic test_resets(bit core, bit phy, int cycles);
     start_traffic(random_below(4), SCHED_EVEN, 1'b1, 1'b1);
     wait_frames(2, 3000.0);
@@ -1267,12 +1595,16 @@ module iqp_top_tb;
 
   initial begin
     int resets;
+    int b1_file;
+    int b1_blocks;
+    b1_blocks = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("rev=%s", revision));
     verbose = $test$plusargs("verbose");
     random_state = seed * 32'h9e37_79b9 + 32'h1234_5678;
     for (int i = 0; i < test_name.len(); i++) begin
@@ -1288,12 +1620,31 @@ module iqp_top_tb;
                 k * MAX_SAMPLES + int'(params[16 * k + 5]) - 1);
       $readmemh($sformatf("tests/cases/top/car%0d_blocks.hex", k), expected, k * MAX_WORDS,
                 k * MAX_WORDS + 7 * int'(params[16 * k + 6]) - 1);
+      if (revision == "b1") begin
+        b1_file = $fopen($sformatf("tests/cases/top/car%0d_blocks_b1.hex", k), "r");
+        if (b1_file != 0) begin
+          $fclose(b1_file);
+          $readmemh($sformatf("tests/cases/top/car%0d_blocks_b1.hex", k), expected, k * MAX_WORDS,
+                    k * MAX_WORDS + 7 * int'(params[16 * k + 6]) - 1);
+          b1_blocks++;
+        end
+      end
       $readmemh($sformatf("tests/cases/top/car%0d_segments.hex", k), segments, k * 2 * MAX_SEGMENTS,
                 k * 2 * MAX_SEGMENTS + 2 * int'(params[16 * k + 4]) + 3);
       $readmemh($sformatf("tests/cases/top/car%0d_coefs.hex", k), coefs, k * 128,
                 k * 128 + int'(params[16 * k + 3]) - 1);
       $readmemh($sformatf("tests/cases/top/car%0d_reconfig.hex", k), reconfig_coefs, k * 128,
                 k * 128 + int'(params[16 * k + 11]) - 1);
+    end
+
+    // Revision B1 changes the blocks of the extreme segment, so its block files must be there
+    if (revision == "b1" && b1_blocks == 0) begin
+      fail("revision b1, but no tests/cases/top/carK_blocks_b1.hex");
+    end else if (revision != "a0" && revision != "b1") begin
+      fail($sformatf("unknown revision %s", revision));
+    end
+    if (revision == "b1") begin
+      $display("%s: revision B1, %0d carriers with B1 blocks", test_name, b1_blocks);
     end
     for (int k = 0; k < 4; k++) begin
       car_tvalid[k] = 1'b0;
@@ -1313,6 +1664,12 @@ module iqp_top_tb;
       "reserved": test_reserved();
       "flags": test_flags();
       "reconfig": test_reconfig();
+      "mute": begin
+        if (revision != "b1") begin
+          fail("the mute run needs +rev=b1");
+        end
+        test_mute();
+      end
       "core_reset": begin
         resets = 40;
         void'($value$plusargs("resets=%d", resets));

@@ -37,12 +37,20 @@ proc hold_strip {x_low y_low x_high y_high} {
   $strip setSoft
 }
 
+# A macro's pin edge goes midway between two pairs of M5 straps. The straps' via stacks from the M2
+# rails come every row, and beside the pins they left the router no way out on M4 (DRT-0255).
+proc strap_gap {x} {
+  global core_left strap_pitch strap_offset site_width
+  set first [expr {$core_left + $strap_offset + 0.096 + $strap_pitch / 2}]
+  return [snap [expr {$first + round(($x - $first) / $strap_pitch) * $strap_pitch}] $site_width $core_left]
+}
+
 # Coefficient SRAM: flush with the north edge, centred over the multiply array. Its pins (west edge,
 # unmirrored) face the configuration writes and the FIR's read address.
 set coef_master [[ord::get_db] findMaster fakeram7_128x64]
 set coef_width [ord::dbu_to_microns [$coef_master getWidth]]
 set coef_height [ord::dbu_to_microns [$coef_master getHeight]]
-set coef_x [snap [expr {($core_left + $core_right - $coef_width) / 2}] $site_width $core_left]
+set coef_x [strap_gap [expr {($core_left + $core_right - $coef_width) / 2}]]
 set coef_y [expr {$core_top - $coef_height}]
 set coef [lindex [instances_of fakeram7_128x64] 0]
 place_macro -macro_name $coef -location [list $coef_x $coef_y] -orientation R0 -exact
@@ -55,7 +63,7 @@ set fifo_master [[ord::get_db] findMaster fakeregfile_128x64]
 set fifo_width [ord::dbu_to_microns [$fifo_master getWidth]]
 set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
 set east_strip 15.0
-set fifo_x [expr {$core_left + floor(($core_right - $east_strip - $fifo_width - $core_left) / $site_width) * $site_width}]
+set fifo_x [snap [expr {[strap_gap [expr {$core_right - $east_strip - $strap_pitch / 2}]] - $fifo_width}] $site_width $core_left]
 lassign [instances_of fakeregfile_128x64] fifo_north fifo_south
 place_macro -macro_name $fifo_north -location [list $fifo_x [expr {$core_top - $fifo_height}]] -orientation MY -exact
 place_macro -macro_name $fifo_south -location [list $fifo_x $core_bottom] -orientation MY -exact

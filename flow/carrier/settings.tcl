@@ -34,8 +34,9 @@ set utilization_band {
 set macro_keepout 1.080
 set hold_strip 3.024
 
-# Power grid
+# Power grid: M5 and M6 straps, the M5 pairs from 0.3 um into the core
 set strap_pitch 5.400
+set strap_offset 0.300
 
 # Spare cells: clusters on an 8.5 um grid, and for the saturation change one lane's detect and OR
 # gates beside each half of the compressor's input register

@@ -161,11 +161,23 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] ports off their edge or layer [lrange $misplaced 0 4]"
+
+# The clock pin's edge is the one that pin_sides gives it.
+set clock_side ""
+dict for {side patterns} $pin_sides {
+  foreach pattern $patterns {
+    if {[string match $pattern $clock_port]} {
+      set clock_side $side
+    }
+  }
+}
 set clock_pin [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set clock_y [expr {([um [$clock_pin yMin]] + [um [$clock_pin yMax]]) / 2}]
 set middle [expr {($die_y0 + $die_y1) / 2}]
-verdict clock_pin [expr {abs($clock_y - $middle) <= 1.0 && [um [$clock_pin xMax]] >= $die_x1 - 0.001}] \
-  [format "%s at y = %.2f um, mid-height %.2f um" $clock_port $clock_y $middle]
+set on_edge [expr {$clock_side eq "east" ? [um [$clock_pin xMax]] >= $die_x1 - 0.001 : \
+  $clock_side eq "west" ? [um [$clock_pin xMin]] <= $die_x0 + 0.001 : 0}]
+verdict clock_pin [expr {abs($clock_y - $middle) <= 1.0 && $on_edge}] \
+  [format "%s on the %s edge at y = %.2f um, mid-height %.2f um" $clock_port $clock_side $clock_y $middle]
 
 # Supplies: every supply pin on its net, supply pins of the block on the top supply layer
 set floating 0
@@ -238,11 +250,14 @@ proc chain_sinks {net} {
 set chain_count 0
 set lengths {}
 dict for {domain chains} $scan_domains {
+  dict set lengths $domain {}
   foreach chain $chains {
     incr chain_count
     set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
     set out_port "$scan_out_port\[$chain\]"
     set length 0
+    set first ""
+    set last ""
     set foreign 0
     set ok 1
     while {1} {
@@ -266,15 +281,21 @@ dict for {domain chains} $scan_domains {
         break
       }
       dict set scan_flops [$next getName] [expr {$chain + 1}]
+      if {$length == 0} {
+        set first [$next getName]
+      }
+      set last [$next getName]
       if {[clock_port_of $next] ne $domain} {
         incr foreign
       }
       incr length
       set net [[$next findITerm QN] getNet]
     }
-    lappend lengths $length
+    dict lappend lengths $domain $length
     verdict scan_chain [expr {$ok && $foreign == 0}] \
       "chain $chain on $domain: $length flops, $scan_in_port\[$chain\] to $out_port, $foreign flops of another domain"
+    verdict scan_ends [expr {![string match *.stage1* $first] && ![string match *.stage1* $last]}] \
+      "chain $chain from $first to $last, neither a synchronizer's first stage"
   }
 }
 set orphans 0
@@ -285,8 +306,11 @@ dict for {name chain} $scan_flops {
 }
 verdict scan_chain_count [expr {$chain_count == $scan_chains}] "$chain_count chains, wanted $scan_chains"
 verdict scan_coverage [expr {$orphans == 0}] "$orphans scan flops on no chain"
-if {[llength $lengths]} {
-  verdict scan_balance [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chain lengths $lengths"
+
+# Chains of one clock domain are balanced to a flop. Domains differ in size, so they are not compared.
+dict for {domain domain_lengths} $lengths {
+  verdict scan_balance [expr {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] <= 1}] \
+    "chain lengths on $domain: $domain_lengths"
 }
 
 if {$failures} {

@@ -146,8 +146,11 @@ puts [format "%-5s spare_share   %.2f%% of %.1f um2 of standard cells (%.1f um2 
   [expr {$share_ok ? "PASS" : "FAIL"}] $share $cell_area $spare_area $share_limit]
 puts [format "%-5s spare_reach   %d of %d logic cells without a free spare flop and %d free spare gates within %.0f um" \
   [expr {$reach_ok ? "PASS" : "FAIL"}] $missed [llength $logic] $gates_wanted $reach_limit]
-puts [format "      worst flop distance %.1f um (%s), worst fourth gate %.1f um (%s)" \
-  $worst_flop $worst_flop_cell $worst_gates $worst_gates_cell]
+proc distance_text {distance} {
+  return [expr {$distance > 1e8 ? "none within $::reach_limit um" : [format "%.1f um" $distance]}]
+}
+puts "      worst flop distance [distance_text $worst_flop] ($worst_flop_cell),\
+  worst fourth gate [distance_text $worst_gates] ($worst_gates_cell)"
 set flop_count [llength [lsearch -all -index 1 -glob $map SDF*]]
 puts [format "      %d spare flops and %d spare gates, %d used; map in %s" \
   $flop_count [expr {[llength $map] - $flop_count}] $used_count $spare_map]

@@ -86,11 +86,10 @@ if {![info exists spare_pitch]} {
 
 # A tied cluster of cells in one row from (x, y); the first cell of the list starts there.
 proc place_cluster {prefix x y masters} {
-  global block db tie_master tie_low flop_master clock_net enable_net
+  global block db tie_master tie_low flop_master clock_net enable_net untouchable
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
   [$tie findITerm [lindex $tie_low 1]] connect $tie_net
-  $tie setDoNotTouch 1
 
   set cells {}
   set index 0
@@ -108,12 +107,13 @@ proc place_cluster {prefix x y masters} {
           $iterm connect $tie_net
         }
       }
-      $inst setDoNotTouch 1
+      lappend untouchable $inst
       incr index
     }
     lappend cells $inst
   }
   lappend cells $tie
+  lappend untouchable $tie
   $tie_net setDoNotTouch 1
 
   set left [ord::microns_to_dbu $x]
@@ -137,12 +137,69 @@ foreach name [concat [list $scan_flop] $spare_gates [lindex $tie_low 0]] {
   set cluster_width [expr {$cluster_width + [ord::dbu_to_microns [[$db findMaster $name] getWidth]]}]
 }
 
+# A level whose own logic is sparse beside hardened blocks (spare_tiles occupied) gets a cluster only in
+# the tiles that hold some of that logic after global placement.
+set occupied {}
+if {[info exists spare_tiles] && $spare_tiles eq "occupied"} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    set column [expr {int(([ord::dbu_to_microns $x] - $core_left) / $step_x)}]
+    set row [expr {int(([ord::dbu_to_microns $y] - $core_bottom) / $step_y)}]
+    dict set occupied $column,$row 1
+  }
+
+  # The gaps between hardened blocks, and between a block and a core edge that holds pins, carry the
+  # level's long nets and their buffers, so the tiles along each gap's centre line count as occupied
+  # too. The core's edges enter as boxes just outside it.
+  set edges [dict create \
+    west [list [expr {[$core xMin] - 1}] [$core yMin] [$core xMin] [$core yMax]] \
+    east [list [$core xMax] [$core yMin] [expr {[$core xMax] + 1}] [$core yMax]] \
+    south [list [$core xMin] [expr {[$core yMin] - 1}] [$core xMax] [$core yMin]] \
+    north [list [$core xMin] [$core yMax] [$core xMax] [expr {[$core yMax] + 1}]]]
+  set boxes [lmap side [dict keys $pin_sides] {dict get $edges $side}]
+  foreach inst [$block getInsts] {
+    if {[info exists blocks] && [[$inst getMaster] getName] in $blocks} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set limit [ord::microns_to_dbu $spare_pitch]
+  foreach near $boxes {
+    lassign $near near_x0 near_y0 near_x1 near_y1
+    foreach far $boxes {
+      lassign $far far_x0 far_y0 far_x1 far_y1
+      set points {}
+      if {$far_y0 > $near_y1 && $far_y0 - $near_y1 <= $limit && max($near_x0, $far_x0) < min($near_x1, $far_x1)} {
+        set y [expr {($near_y1 + $far_y0) / 2}]
+        for {set x [expr {max($near_x0, $far_x0)}]} {$x < min($near_x1, $far_x1)} {incr x [expr {$limit / 2}]} {
+          lappend points [list $x $y]
+        }
+      } elseif {$far_x0 > $near_x1 && $far_x0 - $near_x1 <= $limit && max($near_y0, $far_y0) < min($near_y1, $far_y1)} {
+        set x [expr {($near_x1 + $far_x0) / 2}]
+        for {set y [expr {max($near_y0, $far_y0)}]} {$y < min($near_y1, $far_y1)} {incr y [expr {$limit / 2}]} {
+          lappend points [list $x $y]
+        }
+      }
+      foreach point $points {
+        lassign $point x y
+        set column [expr {int(([ord::dbu_to_microns $x] - $core_left) / $step_x)}]
+        set row [expr {int(([ord::dbu_to_microns $y] - $core_bottom) / $step_y)}]
+        dict set occupied $column,$row 1
+      }
+    }
+  }
+}
+
 set margin_x [ord::microns_to_dbu [expr {$cluster_width / 2 + 0.5}]]
 set margin_y [ord::microns_to_dbu 0.5]
 set clusters 0
 set moved 0
+set untouchable {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
+    if {[dict size $occupied] && ![dict exists $occupied $column,$row]} continue
     set x [ord::microns_to_dbu [expr {$core_left + ($column + 0.5) * $step_x}]]
     set y [ord::microns_to_dbu [expr {$core_bottom + ($row + 0.5) * $step_y}]]
     set point [free_point $x $y $margin_x $margin_y]
@@ -188,6 +245,12 @@ if {[info exists spare_focus]} {
     utl::info FLW 42 "Spares: [llength $masters] gates beside $pattern at [format {%.1f %.1f} $x $y] um."
     incr focus_index
   }
+}
+
+# Supplies before dont_touch, because global_connect skips a dont_touch cell (ODB-0383)
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
 }
 
 utl::info FLW 43 [format "Spares: %d clusters on a %.2f x %.2f um grid (%d moved out of keep-outs), %.1f um2 each." \

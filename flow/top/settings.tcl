@@ -52,10 +52,29 @@ set hold_strip 3.024
 set strap_pitch 5.400
 set top_strap_pitch 10.800
 
+# Spare cells: one cluster (4.7 um wide, 1.22 um2) in each 16 um tile that holds some of the top's own
+# logic after global placement or lies on a channel between partitions, where the long nets from the
+# west pins get their buffers. None goes over the partitions, which carry their own. The reach binds
+# here: a cell in a tile's corner is 16 um from the tile's centre and the flop sits 1.7 um off it, which
+# leaves 2.3 um of the 20 um for points moved out of an SRAM keep-out. The share does not: the top's
+# 450 um2 of cells need only 12 clusters for 3%, and its logic and channels cover about 50 tiles.
+set spare_pitch 16.0
+set spare_tiles occupied
+
 # Placement
 set place_density 0.60
 set hold_margin 5
 set hold_guarded_ports {}
+
+# Clock tree: core_clk by flow/top/clock_tree.tcl, a trunk along the middle channel to a spine in the gap
+# east of the partitions, and the builder's register trees below the spine and below phy_clk
+set clock_tree_script $level_dir/clock_tree.tcl
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 20
 
 # Scan: chains 16 to 19 on core_clk and 20 on phy_clk, scan_in[j] to scan_out[j]. Chains 0 to 15
 # pass straight through to the partitions.
@@ -67,4 +86,6 @@ set scan_out_port scan_out
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
 set top_supply_layer M7
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

@@ -1,4 +1,7 @@
-"""Generates tests/cases/top/: the top testbench's carrier streams and the model's expected blocks."""
+"""Generates tests/cases/top/: the top testbench's carrier streams and the model's expected blocks.
+
+carK_blocks_b1.hex holds revision B1's blocks, written only for a carrier whose blocks differ in B1.
+"""
 
 import os
 import random
@@ -67,13 +70,13 @@ def random_samples(rng, count):
     return samples
 
 
-def segment_blocks(memory, l, m, samples, first):
+def segment_blocks(memory, l, m, samples, first, rev="a0"):
     writes = []
     if first:
         writes += model.coefficient_writes(memory[:4 * l])
     writes += [(model.RATIO, model.ratio_data(l, m)), (model.CTRL, 1)]
     stream = model.config_packet(writes) + [model.sample_word(*model.unpack_sample(s)) for s in samples]
-    carrier = model.Carrier(taps=16, memory=None if first else memory + [None] * (128 - len(memory)))
+    carrier = model.Carrier(taps=16, rev=rev, memory=None if first else memory + [None] * (128 - len(memory)))
     carrier.feed(stream)
     if carrier.status:
         raise RuntimeError("unexpected status %x" % carrier.status)
@@ -106,12 +109,12 @@ def extreme_samples(rng, count):
     return samples + random_samples(rng, count - EXTREME_SAMPLES)
 
 
-def reconfig_blocks(old_memory, l, m, new_memory, start, samples, extreme):
+def reconfig_blocks(old_memory, l, m, new_memory, start, samples, extreme, rev="a0"):
     """Blocks after CTRL = 0, a rewrite of the coefficients from address start on, RATIO and CTRL = 1."""
     memory = old_memory + [None] * (128 - len(old_memory))
     writes = [(model.CTRL, 0)] + model.coefficient_writes(rotate(new_memory, start), start)
     writes += [(model.RATIO, model.ratio_data(l, m)), (model.CTRL, 1)]
-    carrier = model.Carrier(taps=16, memory=memory)
+    carrier = model.Carrier(taps=16, rev=rev, memory=memory)
     carrier.feed(model.config_packet(writes) + [model.sample_word(*model.unpack_sample(s)) for s in samples])
     saturated = [n for n, flag in enumerate(carrier.saturated) if flag]
     if extreme:
@@ -136,7 +139,8 @@ def main():
         lengths = [int(rate * FIRST_SEGMENT_US) + 8] + [int(rate * SEGMENT_US) + 8] * (SEGMENTS - 1)
         for index, length in enumerate(lengths):
             segment = random_samples(rng, length)
-            segments.append((segment, segment_blocks(memory, l, m, segment, index == 0)))
+            segments.append((segment, segment_blocks(memory, l, m, segment, index == 0),
+                             segment_blocks(memory, l, m, segment, index == 0, "b1")))
 
         new_l, new_m, start = RECONFIG[k]
         if k == 3:
@@ -145,17 +149,23 @@ def main():
         else:
             new_memory = model.coefficient_words(random_phases(rng, new_l))
             segment = random_samples(rng, int(rate * RECONFIG_US))
-        segments.append((segment, reconfig_blocks(memory, new_l, new_m, new_memory, start, segment, k == 3)))
+        segments.append((segment, reconfig_blocks(memory, new_l, new_m, new_memory, start, segment, k == 3),
+                         reconfig_blocks(memory, new_l, new_m, new_memory, start, segment, k == 3, "b1")))
 
         samples = []
         blocks = []
+        blocks_b1 = []
         table = []
-        for segment, segment_blocks_list in segments:
+        for segment, segment_blocks_list, segment_blocks_b1 in segments:
             table += [len(samples), len(blocks)]
             samples += segment
             blocks += segment_blocks_list
+            blocks_b1 += segment_blocks_b1
         table += [len(samples), len(blocks)]
         words = [word for block in blocks for word in block]
+        words_b1 = [word for block in blocks_b1 for word in block]
+        if len(words_b1) != len(words):
+            raise RuntimeError("carrier %d has another block count in B1" % k)
 
         # Blocks are found again after a drop by their contents, so they must differ (the extreme segment aside)
         reset_blocks = blocks[:table[2 * SEGMENTS + 1]]
@@ -168,10 +178,17 @@ def main():
         write_hex("car%d_reconfig.hex" % k, rotate(new_memory, start), 16)
         write_hex("car%d_samples.hex" % k, samples, 8)
         write_hex("car%d_blocks.hex" % k, words, 8)
+        b1_name = "car%d_blocks_b1.hex" % k
+        if words_b1 != words:
+            write_hex(b1_name, words_b1, 8)
+        elif os.path.exists(os.path.join(OUT, b1_name)):
+            os.remove(os.path.join(OUT, b1_name))
         write_hex("car%d_segments.hex" % k, table, 8)
         row = [l, m, pace, len(memory), SEGMENTS, len(samples), len(blocks), 0, new_l, new_m, start, len(new_memory)]
         params += row + [0] * (PARAM_WORDS - len(row))
-        print("carrier %d: L/M %d/%d, %.2f Msps in, %d samples, %d blocks" % (k, l, m, rate, len(samples), len(blocks)))
+        changed = sum(1 for a0, b1 in zip(blocks, blocks_b1) if a0 != b1)
+        print("carrier %d: L/M %d/%d, %.2f Msps in, %d samples, %d blocks, %d differ in B1"
+              % (k, l, m, rate, len(samples), len(blocks), changed))
     write_hex("params.hex", params, 8)
 
 
