@@ -7,21 +7,16 @@ file mkdir $build/reports
 set report $build/reports/b1_saturation.txt
 set summary [list "start $start"]
 
-# Input register and the FIR output register that loads it
+# Input register, and its two changed bits
 set register {}
-set endpoints {}
-foreach bit [lsort -integer [lmap inst [find_insts {^u_compressor\.input_data\[\d+\]}] {
-    regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit
-    set bit
-  }]] {
-  set flop [find_bit "^u_compressor\\.input_data\\\[$bit\\\](\\\$|\$)"]
-  dict set register $bit $flop
-  lappend endpoints [get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"]
+for {set bit 0} {$bit < 32} {incr bit} {
+  dict set register $bit [find_bit "^u_compressor\\.input_data\\\[$bit\\\](\\\$|\$)"]
 }
-if {[dict size $register] != 32} {
-  utl::error ECO 20 "The compressor input register has [dict size $register] bits, 32 expected."
-}
-lappend summary [slack_summary before $endpoints]
+set all_pins [lmap flop [dict values $register] {get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"}]
+set changed_pins [list [lindex $all_pins 0] [lindex $all_pins 16]]
+lappend summary [slack_summary "before, bits 0 and 16" $changed_pins]
+lappend summary [slack_summary "before, input register" $all_pins]
+lappend summary [block_summary before]
 
 # The FIR output register has only QN, so each bit enters the load mux of the input register through an
 # inverter. For every bit the script takes the inverted net (the flop's QN) and the true net (that
@@ -41,7 +36,7 @@ proc fir_bit {bit} {
       }
     }
   }
-  utl::error ECO 21 "fir_data\[$bit\] does not reach the load mux of input_data\[$bit\] through one inverter."
+  utl::error FLW 321 "fir_data\[$bit\] does not reach the load mux of input_data\[$bit\] through one inverter."
 }
 
 # Detect and OR, one lane at a time
@@ -51,13 +46,16 @@ proc fir_bit {bit} {
 # low serves as the NAND2.
 set reach_limit 10.0
 set nand2_pins {NAND2x1 {A B} AOI22x1 {A1 A2} OAI22x1 {A1 B1}}
+eco_begin
 foreach {lane base} {i 0 q 16} {
-  set points {}
+  set xs {}
+  set ys {}
   for {set bit $base} {$bit < $base + 16} {incr bit} {
-    lappend points [centre [dict get $register $bit]]
+    lassign [centre [dict get $register $bit]] x y
+    lappend xs $x
+    lappend ys $y
   }
-  set point [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / 16.0}] \
-    [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / 16.0}]]
+  set point [list [expr {[tcl::mathop::+ {*}$xs] / 16.0}] [expr {[tcl::mathop::+ {*}$ys] / 16.0}]]
 
   set true {}
   set inverted {}
@@ -109,17 +107,20 @@ foreach {lane base} {i 0 q 16} {
 set violations [eco_route $build/reports/b1_saturation_drc.rpt]
 lappend summary "detailed route: $violations violations"
 if {$violations > 0} {
-  utl::warn ECO 22 "The routed change has $violations DRC violations, see $build/reports/b1_saturation_drc.rpt."
+  utl::warn FLW 322 "The routed change has $violations DRC violations, see $build/reports/b1_saturation_drc.rpt."
 }
 
 # Outputs and timing on the new parasitics
 eco_write $build
-lappend summary [slack_summary after $endpoints]
+lappend summary [slack_summary "after, bits 0 and 16" $changed_pins]
+lappend summary [slack_summary "after, input register" $all_pins]
+lappend summary [block_summary after]
 report_spares $build/reports/b1_saturation_spares.tsv
 report_nets $build/reports/b1_saturation_nets.txt
 report_spare_map $build/reports/6_final_spares.tsv
 lappend summary "gates used: [llength $eco_used], nets routed again: [llength $eco_touched]"
-report_checks -corner ss -path_delay max -to $endpoints -group_path_count 2 -fields {fanout capacitance slew} -digits 1 > $build/reports/b1_saturation_paths.txt
+report_checks -corner ss -path_delay max -to $changed_pins -group_path_count 2 -fields {fanout capacitance slew} \
+  -digits 1 > $build/reports/b1_saturation_paths.txt
 
 set handle [open $report w]
 puts $handle [join $summary "\n"]

@@ -29,7 +29,7 @@ proc find_insts {pattern} {
     }
   }
   if {[llength $found] == 0} {
-    utl::error ECO 1 "No instance matches $pattern."
+    utl::error FLW 301 "No instance matches $pattern."
   }
   return $found
 }
@@ -43,7 +43,7 @@ proc find_bit {pattern} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error ECO 2 "[llength $found] instances match $pattern, one expected."
+    utl::error FLW 302 "[llength $found] instances match $pattern, one expected."
   }
   return [lindex $found 0]
 }
@@ -51,7 +51,7 @@ proc find_bit {pattern} {
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error ECO 3 "[$inst getName]/$pin is not connected."
+    utl::error FLW 303 "[$inst getName]/$pin is not connected."
   }
   return [$iterm getNet]
 }
@@ -86,15 +86,13 @@ proc spare_free {inst} {
   if {[lsearch -exact $::eco_taken $inst] >= 0} {
     return 0
   }
+  if {[[$inst getMaster] isSequential]} {
+    set driver [net_driver [pin_net $inst D]]
+    return [expr {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]}]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "D"} {
-      set driver [net_driver $net]
-      return [expr {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]}]
-    }
-    if {[$iterm isOutputSignal] && [llength [net_loads $net]] > 0} {
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [net_loads $net]] > 0} {
       return 0
     }
   }
@@ -122,7 +120,7 @@ proc take_spare {role prefixes point limit} {
     }
   }
   if {$best eq "" || $best_distance > $limit} {
-    utl::error ECO 4 "No free spare ($prefixes) within $limit um of [format {%.2f %.2f} {*}$point] for $role."
+    utl::error FLW 304 "No free spare ($prefixes) within $limit um of [format {%.2f %.2f} {*}$point] for $role."
   }
   lappend ::eco_taken $best
   lappend ::eco_used [list $best $role $best_distance]
@@ -143,7 +141,7 @@ proc touch {net} {
 proc eco_net {name} {
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} {
-    utl::error ECO 5 "Net $name exists already."
+    utl::error FLW 305 "Net $name exists already."
   }
   set net [odb::dbNet_create $block $name]
   touch $net
@@ -154,7 +152,7 @@ proc eco_net {name} {
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    utl::error ECO 6 "[$inst getName] has no pin $pin."
+    utl::error FLW 306 "[$inst getName] has no pin $pin."
   }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -188,24 +186,33 @@ proc eco_open {database} {
   } elseif {[file exists $a0_build/6_final.spef]} {
     set parasitics [dict create ss $a0_build/6_final.spef ff $a0_build/6_final.spef]
   } else {
-    utl::error ECO 7 "No parasitics of the A0 database in $signoff_folder or $a0_build."
+    utl::error FLW 307 "No parasitics of the A0 database in $signoff_folder or $a0_build."
   }
   dict for {corner file} $parasitics {
     read_spef -corner $corner $file
   }
-  utl::info ECO 8 "Parasitics: [join [dict values $parasitics] {, }]."
+  utl::info FLW 308 "Parasitics: [join [dict values $parasitics] {, }]."
 }
 
-# Worst setup slack at SS over some endpoint pins and the whole block, and worst hold slack at FF
+# Worst setup slack at SS and hold slack at FF, over some endpoint pins or the whole block
+proc worst_slack {pins delay corner} {
+  set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
 proc slack_summary {label pins} {
-  set paths [find_timing_paths -to $pins -path_delay max -corner ss -group_path_count 1]
-  set changed [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  set paths [find_timing_paths -to $pins -path_delay min -corner ff -group_path_count 1]
-  set changed_hold [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  set line [format "%-6s changed paths: setup %s ps (SS), hold %s ps (FF); block: setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF)" \
-    $label $changed $changed_hold [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
-    [sta::worst_slack -corner ff -min]]
-  utl::info ECO 9 $line
+  set line "$label: setup [worst_slack $pins max ss] ps (SS), hold [worst_slack $pins min ff] ps (FF)"
+  utl::info FLW 309 $line
+  return $line
+}
+
+proc block_summary {label} {
+  set line [format "%s, block: setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF)" $label \
+    [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+  utl::info FLW 310 $line
   return $line
 }
 

@@ -2,7 +2,9 @@
 source [file dirname [info script]]/open.tcl
 open_checkpoint 6_2_route.odb
 
-filler_placement $fill_cells
+# The placer puts beside each cell only fillers of its own flavor (DPL-0050), so every flavor's
+# fillers are offered.
+filler_placement [concat $fill_cells [string map {_L _R} $fill_cells] [string map {_L _SL} $fill_cells]]
 global_connect
 check_placement -verbose
 

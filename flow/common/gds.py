@@ -12,7 +12,6 @@ lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % tag)
 lefs += [os.path.join(platform, "lef", name + ".lef") for name in macros.split()]
 lefs += [os.path.abspath(path) for path in extra_lefs.split()]
 cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % tag) for tag in flavors]
-cell_gds += extra_gds.split()
 
 # The platform's technology gives the layer map. Its LEF paths count from the DEF's folder, and a DEF
 # read from elsewhere loses its vias with only a warning, so the LEFs are named here in full.
@@ -33,6 +32,32 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_gds:
     layout.read(path)
+
+# A hardened block comes from its own GDS, with its whole hierarchy. Its abstract cell from the DEF
+# steps aside first, and the library and via cells that the top already holds are kept, so that no
+# shape is read twice.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in extra_gds.split():
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    name = block_layout.top_cell().name
+    abstract = layout.cell(name)
+    if abstract is None:
+        print("error: no instance of %s in the DEF" % name)
+        sys.exit(1)
+    abstract.name = name + "_abstract"
+    for cell in block_layout.each_cell():
+        kept = layout.cell(cell.name)
+        if kept is not None and not kept.is_empty() and kept.dbbox() != cell.dbbox():
+            print("error: cell %s of %s differs from the top's own" % (cell.name, path))
+            sys.exit(1)
+    layout.read(path, block_options)
+    block = layout.cell(name)
+    for instance in list(top_cell.each_inst()):
+        if instance.cell_index == abstract.cell_index():
+            instance.cell_index = block.cell_index()
+    layout.delete_cell(abstract.cell_index())
 
 result = pya.Layout()
 result.dbu = layout.dbu

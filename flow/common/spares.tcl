@@ -88,7 +88,8 @@ if {![info exists spare_pitch]} {
 proc place_cluster {prefix x y masters} {
   global block db tie_master tie_low flop_master clock_net enable_net untouchable
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  # The net must not share the tie cell's name, or the SPEF readers take its nodes for the cell's pins.
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm [lindex $tie_low 1]] connect $tie_net
 
   set cells {}

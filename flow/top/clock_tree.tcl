@@ -7,11 +7,12 @@ set core_bottom [[$block getCoreArea] yMin]
 set site [ord::microns_to_dbu $site_width]
 set row [ord::microns_to_dbu $row_height]
 
-# A clock buffer at (x, y) in database units, in the row below that point, driven by the net given.
-# Its output net is returned under the buffer's own name.
-proc clock_buffer {name master_name x y input} {
+# A clock buffer clkbuf_ROLE at (x, y) in database units, in the row below that point, driven by the
+# net given. Its output net clknet_ROLE is returned. The two names differ because the SPEF readers
+# take a net's nodes for the pins of an instance of the same name.
+proc clock_buffer {role master_name x y input} {
   global block db core_left core_bottom site row
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] clkbuf_$role]
   set x [expr {$core_left + ($x - $core_left) / $site * $site}]
   set y [expr {$core_bottom + ($y - $core_bottom) / $row * $row}]
   set orient R0
@@ -25,7 +26,7 @@ proc clock_buffer {name master_name x y input} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_$role]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -62,8 +63,8 @@ set column_right [tcl::mathfunc::max {*}[lmap iterm $partition_pins {[[$iterm ge
 set spine_x [expr {$column_right + [ord::microns_to_dbu [expr {$macro_keepout + 0.3}]]}]
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set trunk [clock_buffer clk_trunk $clock_trunk_buffer [expr {$core_left + [ord::microns_to_dbu 0.5]}] $trunk_y $core_net]
-set spine [clock_buffer clk_spine $clock_trunk_buffer $spine_x $trunk_y $trunk]
+set trunk [clock_buffer trunk $clock_trunk_buffer [expr {$core_left + [ord::microns_to_dbu 0.5]}] $trunk_y $core_net]
+set spine [clock_buffer spine $clock_trunk_buffer $spine_x $trunk_y $trunk]
 
 # Spine
 # The partitions' clock pins are mid-height on their east edges. The spine splits into a north and a
@@ -72,15 +73,15 @@ set spine [clock_buffer clk_spine $clock_trunk_buffer $spine_x $trunk_y $trunk]
 set pins_by_height [lsort -integer -decreasing -index 1 [lmap iterm $partition_pins {
   list $iterm [lindex [$iterm getAvgXY] 2]
 }]]
-set blocks_net [clock_buffer clk_blocks $clock_trunk_buffer $spine_x [expr {$trunk_y + $row}] $spine]
+set blocks_net [clock_buffer blocks $clock_trunk_buffer $spine_x [expr {$trunk_y + $row}] $spine]
 set half [expr {[llength $pins_by_height] / 2}]
 foreach branch {north south} group [list [lrange $pins_by_height 0 [expr {$half - 1}]] [lrange $pins_by_height $half end]] {
   set branch_y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
-  set branch_net [clock_buffer clk_$branch $clock_trunk_buffer $spine_x $branch_y $blocks_net]
+  set branch_net [clock_buffer $branch $clock_trunk_buffer $spine_x $branch_y $blocks_net]
   foreach entry $group {
     lassign $entry iterm pin_y
     set name [[$iterm getInst] getName]
-    set pin_net [clock_buffer clk_$name $clock_trunk_buffer $spine_x $pin_y $branch_net]
+    set pin_net [clock_buffer $name $clock_trunk_buffer $spine_x $pin_y $branch_net]
     $iterm connect $pin_net
   }
 }
@@ -99,7 +100,7 @@ set taps [dict create \
 foreach entry $pins_by_height {
   lassign $entry iterm pin_y
   set name [[$iterm getInst] getName]
-  dict set taps registers_$name [list $tap_x $pin_y [[[$block findInst clk_$name] findITerm A] getNet]]
+  dict set taps registers_$name [list $tap_x $pin_y [[[$block findInst clkbuf_$name] findITerm A] getNet]]
 }
 
 set tap_sinks {}
@@ -126,7 +127,7 @@ dict for {tap sinks} $tap_sinks {
     $iterm connect $net
     dict set register_group [[$iterm getInst] getName] $tap
   }
-  lappend tap_nets $tap
+  lappend tap_nets [$net getName]
   utl::info FLW 133 "Clock: [llength $sinks] registers on $tap"
 }
 
@@ -174,7 +175,7 @@ foreach iterm $sram_clocks {
   set master [$nearest getMaster]
   set ring [ord::microns_to_dbu [expr {$macro_keepout + 0.5}]]
   set copy_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $ring - [$master getWidth] : [$box xMax] + $ring}]
-  set net [clock_buffer clkbuf_macro_$index [$master getName] $copy_x $y [[$nearest findITerm A] getNet]]
+  set net [clock_buffer macro_$index [$master getName] $copy_x $y [[$nearest findITerm A] getNet]]
   $iterm connect $net
   utl::info FLW 130 "Clock: [[$iterm getInst] getName]/$pin_name on clkbuf_macro_$index, a copy of\
     [$nearest getName] [format %.1f [ord::dbu_to_microns $best]] um away"
@@ -234,13 +235,13 @@ proc balance_errors {} {
   return [list $target $errors]
 }
 
-# One delay buffer ahead of an instance's input
-proc delay_ahead {name} {
+# One delay buffer ahead of a clock buffer's input
+proc delay_ahead {role} {
   global block clock_delay_buffer delay_count
-  set inst [$block findInst $name]
+  set inst [$block findInst clkbuf_$role]
   lassign [$inst getLocation] x y
   set input [[$inst findITerm A] getNet]
-  set net [clock_buffer clk_delay_$delay_count $clock_delay_buffer [expr {$x + [ord::microns_to_dbu 1.0]}] $y $input]
+  set net [clock_buffer delay_$delay_count $clock_delay_buffer [expr {$x + [ord::microns_to_dbu 1.0]}] $y $input]
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $net
   incr delay_count
@@ -251,7 +252,7 @@ set delay_count 0
 set step 25.0
 lassign [balance_errors] target errors
 while {[dict get $errors registers_middle] < -$step / 2 && $delay_count < 10} {
-  delay_ahead clk_blocks
+  delay_ahead blocks
   lassign [balance_errors] target errors
 }
 foreach tap [concat registers_middle [lsearch -all -inline -not [dict keys $errors] registers_middle]] {
