@@ -45,13 +45,36 @@ proc strap_gap {x} {
   return [snap [expr {$first + round(($x - $first) / $strap_pitch) * $strap_pitch}] $site_width $core_left]
 }
 
+# A macro's pins are M4 bars on one edge. Their centres must lie on M4 tracks, or the router finds no
+# access to them (DRT-0419), so the macro moves by less than one track, away from the core edge.
+proc on_m4_tracks {master y direction} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set origin [lindex [$grid getGridY] 0]
+  set pitch [expr {[lindex [$grid getGridY] 1] - $origin}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set y_dbu [ord::microns_to_dbu $y]
+  set off_track [expr {($y_dbu + $centre - $origin) % $pitch}]
+  if {$off_track == 0} {
+    return $y
+  }
+  if {$direction eq "down"} {
+    return [ord::dbu_to_microns [expr {$y_dbu - $off_track}]]
+  }
+  return [ord::dbu_to_microns [expr {$y_dbu + $pitch - $off_track}]]
+}
+
 # Coefficient SRAM: flush with the north edge, centred over the multiply array. Its pins (west edge,
 # unmirrored) face the configuration writes and the FIR's read address.
 set coef_master [[ord::get_db] findMaster fakeram7_128x64]
 set coef_width [ord::dbu_to_microns [$coef_master getWidth]]
 set coef_height [ord::dbu_to_microns [$coef_master getHeight]]
 set coef_x [strap_gap [expr {($core_left + $core_right - $coef_width) / 2}]]
-set coef_y [expr {$core_top - $coef_height}]
+set coef_y [on_m4_tracks $coef_master [expr {$core_top - $coef_height}] down]
 set coef [lindex [instances_of fakeram7_128x64] 0]
 place_macro -macro_name $coef -location [list $coef_x $coef_y] -orientation R0 -exact
 hold_strip [expr {$coef_x - $macro_keepout - $hold_strip}] [expr {$coef_y - $macro_keepout}] \
@@ -65,8 +88,10 @@ set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
 set east_strip 15.0
 set fifo_x [snap [expr {[strap_gap [expr {$core_right - $east_strip - $strap_pitch / 2}]] - $fifo_width}] $site_width $core_left]
 lassign [instances_of fakeregfile_128x64] fifo_north fifo_south
-place_macro -macro_name $fifo_north -location [list $fifo_x [expr {$core_top - $fifo_height}]] -orientation MY -exact
-place_macro -macro_name $fifo_south -location [list $fifo_x $core_bottom] -orientation MY -exact
+set fifo_north_y [on_m4_tracks $fifo_master [expr {$core_top - $fifo_height}] down]
+set fifo_south_y [on_m4_tracks $fifo_master $core_bottom up]
+place_macro -macro_name $fifo_north -location [list $fifo_x $fifo_north_y] -orientation MY -exact
+place_macro -macro_name $fifo_south -location [list $fifo_x $fifo_south_y] -orientation MY -exact
 set fifo_east [expr {$fifo_x + $fifo_width}]
 hold_strip [expr {$fifo_east + $macro_keepout}] $core_bottom \
   [expr {$fifo_east + $macro_keepout + $hold_strip}] [expr {$core_bottom + $fifo_height + $macro_keepout}]

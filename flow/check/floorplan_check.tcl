@@ -68,7 +68,9 @@ verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     $utilization $cell_area $macro_area $core_area $low $high $stage $utilization_target]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances not placed"
 
-# Macros: inside the core, on the grid, apart, flush with an edge or far enough from it
+# Macros: inside the core, on the grid, apart, flush with an edge or far enough from it. A gap lower
+# than one row holds no row, so it counts as flush (macros move by under a track onto the M4 pin tracks).
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set macro_boxes {}
 foreach inst $macro_insts {
   set name [$inst getName]
@@ -80,7 +82,7 @@ foreach inst $macro_insts {
   set gaps [list [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}] [expr {$core_x1 - $x1}] [expr {$core_y1 - $y1}]]
   set edge_ok 1
   foreach gap $gaps {
-    if {$gap > 0.001 && $gap < $macro_edge_rule} {
+    if {$gap >= $row_height && $gap < $macro_edge_rule} {
       set edge_ok 0
     }
   }
