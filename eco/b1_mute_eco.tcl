@@ -16,18 +16,18 @@ proc input_pin {inst pin} {
 }
 
 # Registers
-set control [find_bit {^run(\$|$)}]
-set reset_flop [find_bit {^top_rst_n(\$|$)}]
-set valid [find_bit {^u_cfg_arbiter\.request_valid(\$|$)}]
+set control [find_inst {^run(\$|$)}]
+set reset_flop [find_inst {^top_rst_n(\$|$)}]
+set valid [find_inst {^u_cfg_arbiter\.request_valid(\$|$)}]
 set address {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  lappend address [find_bit "^u_cfg_arbiter\\.request_address\\\[$bit\\\](\\\$|\$)"]
+  lappend address [find_inst "^u_cfg_arbiter\\.request_address\\\[$bit\\\](\\\$|\$)"]
 }
 set select {}
 set data {}
 for {set carrier 0} {$carrier < 4} {incr carrier} {
-  lappend select [find_bit "^(u_slot_schedule\\.)?slot_sel(_q)?\\\[$carrier\\\](\\\$|\$)"]
-  lappend data [find_bit "^(u_cfg_arbiter\\.request_data|schedule_data)\\\[[expr {$carrier + 4}]\\\](\\\$|\$)"]
+  lappend select [find_inst "^(u_slot_schedule\\.)?slot_sel(_q)?\\\[$carrier\\\](\\\$|\$)"]
+  lappend data [find_inst "^(u_cfg_arbiter\\.request_data|schedule_data)\\\[[expr {$carrier + 4}]\\\](\\\$|\$)"]
 }
 
 # Endpoints of the change, and the grant loop, which must not change
@@ -38,8 +38,7 @@ lappend summary [slack_summary "before, grant loop" $grant_pins]
 lappend summary [block_summary before]
 
 # Write enable and reset of TOP_CTRL, found by simulating the cone of the run register's D input with its
-# request and reset registers held. The write enable is 0 or 1 for a valid request to address 0 and the
-# other value without a request. The reset is 0 while the reset register holds 0.
+# request and reset registers held
 proc sim_values {nets cases} {
   set values {}
   foreach net $nets {
@@ -75,25 +74,28 @@ foreach iterm [$driver getITerms] {
     }
   }
 }
-set candidates [lsort -unique $candidates]
+set candidates [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates]
 
-# QN is the inverted register value: a valid request to address 0 holds the valid QN at 0 and every
-# address QN at 1.
-set request_case [list $valid 0]
+# QN is the inverted register value. The cases are a valid request to address 0, a valid request to
+# address 1, no request, and the reset register at 0 and at 1. The write enable is set in the first case
+# alone, which tells it from the valid flag and the address decode.
+set to_control [list $valid 0]
+set to_other [list $valid 0]
 foreach flop $address {
-  lappend request_case $flop 1
+  lappend to_control $flop 1
+  lappend to_other $flop [expr {$flop eq [lindex $address 0] ? 0 : 1}]
 }
-set idle_case [list $valid 1]
+set cases [list $to_control $to_other [list $valid 1] [list $reset_flop 1] [list $reset_flop 0]]
 set enable_n ""
 set enable ""
 set reset ""
-foreach net $candidates row [sim_values $candidates [list $request_case $idle_case [list $reset_flop 1] [list $reset_flop 0]]] {
-  lassign $row request idle in_reset out_of_reset
-  if {$request eq "0" && $idle eq "1" && $enable_n eq ""} {
+foreach net $candidates row [sim_values $candidates $cases] {
+  set row [join $row ""]
+  if {[string match 011?? $row] && $enable_n eq ""} {
     set enable_n $net
-  } elseif {$request eq "1" && $idle eq "0" && $enable eq ""} {
+  } elseif {[string match 100?? $row] && $enable eq ""} {
     set enable $net
-  } elseif {$in_reset eq "0" && $out_of_reset eq "1" && $reset eq ""} {
+  } elseif {[string match ???01 $row] && $reset eq ""} {
     set reset $net
   }
 }
@@ -117,12 +119,26 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
   lappend mute_flops [take_spare "mute\[$carrier\]" SDFHx1 $control_point $limit]
 }
 
+# The spare flops' clock leaves can run 60 ps ahead of slot_sel's, and the direct path from a mute flop
+# then misses hold at FF. Each mute_n therefore reaches its AND2 through a spare NAND4 and NOR4 with their
+# inputs tied together, two slow inverters.
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set flop [lindex $select $carrier]
   set gate [take_spare "slot_sel\[$carrier\] gating" AND2x2 [centre $flop] $limit]
+  set first [take_spare "slot_sel\[$carrier\] hold delay" NAND4xp25 [centre $gate] $limit]
+  set second [take_spare "slot_sel\[$carrier\] hold delay" NOR4xp25 [centre $gate] $limit]
+  set mute [eco_net b1_mute_$carrier]
+  set mute_n [eco_net b1_mute_n_delayed_$carrier]
+  foreach pin {A B C D} {
+    connect_pin $first $pin [pin_net [lindex $mute_flops $carrier] QN]
+    connect_pin $second $pin $mute
+  }
+  connect_pin $first Y $mute
+  connect_pin $second Y $mute_n
+
   set gated [eco_net b1_mute_slot_sel_next_$carrier]
   connect_pin $gate A [pin_net $flop D]
-  connect_pin $gate B [pin_net [lindex $mute_flops $carrier] QN]
+  connect_pin $gate B $mute_n
   connect_pin $gate Y $gated
   connect_pin $flop D $gated
 }

@@ -10,7 +10,7 @@ set summary [list "start $start"]
 # Input register, and its two changed bits
 set register {}
 for {set bit 0} {$bit < 32} {incr bit} {
-  dict set register $bit [find_bit "^u_compressor\\.input_data\\\[$bit\\\](\\\$|\$)"]
+  dict set register $bit [find_inst "^u_compressor\\.input_data\\\[$bit\\\](\\\$|\$)"]
 }
 set all_pins [lmap flop [dict values $register] {get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"}]
 set changed_pins [list [lindex $all_pins 0] [lindex $all_pins 16]]
@@ -23,7 +23,7 @@ lappend summary [block_summary before]
 # inverter's output), and the pin of the load mux that the true net drives.
 proc fir_bit {bit} {
   global register
-  set source [find_bit "^fir_data\\\[$bit\\\](\\\$|\$)"]
+  set source [find_inst "^fir_data\\\[$bit\\\](\\\$|\$)"]
   set inverted [pin_net $source QN]
   set mux [net_driver [pin_net [dict get $register $bit] D]]
   foreach load [net_loads $inverted] {

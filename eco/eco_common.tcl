@@ -20,25 +20,21 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Instances whose names, with the escapes before brackets dropped, match a regular expression
-proc find_insts {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
-      lappend found $inst
+# The one instance whose name, with the escapes before brackets dropped, matches a regular expression.
+# Fill and taps are left out of the search.
+proc find_inst {pattern} {
+  global eco_names
+  if {![info exists eco_names]} {
+    set eco_names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+        lappend eco_names [string map {\\ {}} [$inst getName]] $inst
+      }
     }
   }
-  if {[llength $found] == 0} {
-    utl::error FLW 301 "No instance matches $pattern."
-  }
-  return $found
-}
-
-# The one instance whose name matches, and its bit index from the first group of the pattern
-proc find_bit {pattern} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+  foreach {name inst} $eco_names {
+    if {[regexp $pattern $name]} {
       lappend found $inst
     }
   }
@@ -102,9 +98,18 @@ proc spare_free {inst} {
 # The nearest free spare of one of the masters (a list of name prefixes) within a limit (um, Manhattan
 # between cell centres) of a point. The spare is taken, and its distance is kept for the report.
 proc take_spare {role prefixes point limit} {
+  global eco_spares
+  if {![info exists eco_spares]} {
+    set eco_spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        lappend eco_spares $inst
+      }
+    }
+  }
   set best ""
   set best_distance 1e9
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst $eco_spares {
     set master [[$inst getMaster] getName]
     set match 0
     foreach prefix $prefixes {
@@ -255,7 +260,15 @@ proc eco_write {folder} {
   }
   write_db $folder/6_final.odb
   write_def $folder/6_final.def
-  write_verilog $folder/6_final.v
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $folder/6_final.v
 
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

@@ -48,12 +48,16 @@ set spare_focus {
     NOR4xp25_ASAP7_75t_L NAND4xp25_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
 }
 
-# Placement
+# Placement and repair. Hold repair keeps 12 ps at FF, because the block reads 4 to 6 ps worse inside
+# the top and global-route estimates read up to 11 ps below placement ones. Setup repair keeps 20 ps
+# at SS, which hold repair may not take: hold buffers on the word_grant paths once left 0.7 ps.
 set place_density 0.64
 set hold_margin 12
+set setup_margin 20
 set hold_guarded_ports {word_grant}
 
-# Clock tree: LVT buffers, leaf clusters of about 20 flops
+# Clock tree: LVT buffers and leaf clusters of about 20 flops, which put the mean insertion delay
+# near 265 ps at SS, inside the partition's 280 ps
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -70,4 +74,8 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set top_supply_layer M6
+
+# Capacity held back for the detailed router. At 0.25 on every layer global routing had no overflow,
+# with M2 at 40% of its capacity, M3 at 33% and M4 to M6 at 5 to 16%. M2 carries the pin access, so
+# it gives up half, which moves a fifth of its demand up to M4.
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

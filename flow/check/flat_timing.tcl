@@ -156,25 +156,31 @@ if {![regexp {set_max_transition\s+([0-9.]+)[^\n]*-clock_path} $sdc_text -> slew
   puts "      clock_slew             $mode $corner: the SDC sets no clock-path transition limit, so clock slew is not judged"
 } else {
   set visited {}
-  set frontier [get_ports {core_clk phy_clk}]
+  set frontier [get_nets {core_clk phy_clk}]
   set worst 0.0
   set worst_pin ""
   while {[llength $frontier]} {
     set next {}
-    foreach pin $frontier {
-      foreach net [get_nets -quiet -of_objects $pin] {
-        foreach load [get_pins -quiet -leaf -of_objects $net] {
-          set name [get_full_name $load]
-          if {[dict exists $visited $name]} continue
-          dict set visited $name 1
-          set slew [expr {1e12 * [get_property $load slew_max]}]
-          if {$slew > $worst} {
-            set worst $slew
-            set worst_pin $name
-          }
-          set cell [get_cells -of_objects $load]
-          if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $cell ref_name]] && [get_property $load direction] eq "input"} {
-            lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[dict exists $visited $name]} continue
+        set cell [get_cells -of_objects $pin]
+
+        # A partition's pin leads on to the net of the same name inside it.
+        if {[get_property $cell is_hierarchical]} {
+          lappend next {*}[get_nets -quiet $name]
+          continue
+        }
+        dict set visited $name 1
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin $name
+        }
+        if {[get_property $pin direction] eq "input" && [regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $cell ref_name]]} {
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next {*}[get_nets -quiet -of_objects $output]
           }
         }
       }

@@ -62,6 +62,9 @@ verdict supply_layer [expr {$top_supply_layer eq $limit_supply_layer}] \
 
 # Utilization: standard cells with taps, ties and spares (no filler or decap) and macros, over the core
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {![dict exists $utilization_band $stage]} {
+  utl::error FLW 60 "The level's settings give no utilization band for $stage."
+}
 lassign [dict get $utilization_band $stage] low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), band %s-%s%% at %s, target %s%%" \

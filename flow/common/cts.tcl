@@ -98,7 +98,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_hold
 detailed_placement
 check_placement -verbose

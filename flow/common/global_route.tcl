@@ -24,7 +24,7 @@ global_route -end_incremental -congestion_report_file $build/reports/6_1_grt_con
 estimate_parasitics -global_routing
 
 # Setup at SS, then hold at FF with the level's margin
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_hold
 global_route -start_incremental
 detailed_placement

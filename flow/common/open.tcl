@@ -140,6 +140,14 @@ proc repair_hold {} {
     lappend guarded [get_nets [$net getName]]
   }
   set_dont_touch $guarded
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [setup_margin]
   unset_dont_touch $guarded
+}
+
+# Setup repair to the level's setup margin, which hold repair then leaves standing
+proc setup_margin {} {
+  return [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
+}
+proc repair_setup {} {
+  repair_timing -setup -repair_tns 100 -setup_margin [setup_margin]
 }

@@ -16,7 +16,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_hold
 detailed_placement
 optimize_mirroring

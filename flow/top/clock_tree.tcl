@@ -122,7 +122,11 @@ set tap_nets {}
 set register_group {}
 dict for {tap sinks} $tap_sinks {
   lassign [dict get $taps $tap] x y input
-  set net [clock_buffer $tap $clock_trunk_buffer $x $y $input]
+
+  # The tree builder moves a tap to the middle of its registers, so a feed buffer stays at the tap's
+  # point on the spine or trunk, and the wire that the trunk's other loads share stays short.
+  set feed [clock_buffer feed_$tap $clock_trunk_buffer $x $y $input]
+  set net [clock_buffer $tap $clock_trunk_buffer $x $y $feed]
   foreach iterm $sinks {
     $iterm connect $net
     dict set register_group [[$iterm getInst] getName] $tap

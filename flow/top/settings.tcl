@@ -41,6 +41,8 @@ set fifo_gap 10.0
 set utilization_band {
   4_1_global {51.0 53.0}
   4_place {51.0 53.0}
+  5_cts {51.0 53.0}
+  6_final {51.0 53.0}
 }
 
 # Keep-out rings around the partitions and SRAMs (no rows), and a strip on each one's pin edge that
@@ -63,11 +65,17 @@ set spare_tiles occupied
 
 # Placement
 set place_density 0.60
-set hold_margin 5
+
+# Hold repair keeps 40 ps in hand, because the extracted delay of the long wires from the west pins
+# came out up to 31 ps below the global-route estimate. Setup repair keeps 20 ps at SS, which the
+# hold buffers on those port paths may not take.
+set hold_margin 40
+set setup_margin 20
 set hold_guarded_ports {}
 
 # Clock tree: core_clk by flow/top/clock_tree.tcl, a trunk along the middle channel to a spine in the gap
-# east of the partitions, and the builder's register trees below the spine and below phy_clk
+# east of the partitions, with the builder's register trees below taps on the trunk and spine, and a
+# plain tree below phy_clk
 set clock_tree_script $level_dir/clock_tree.tcl
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L

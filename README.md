@@ -8,7 +8,7 @@ frames to the PHY adapter as 128-bit words on a 350 MHz clock. The block is buil
 (`iqp_carrier`, placed four times) and a top (`iqp_top`), first as revision A0 with spare cells and then as B1 by a
 metal-only ECO.
 
-![Placed carrier partition](doc/images/carrier_place.png)
+![Routed carrier partition, M3 to M6, drawn by flow/picture.py from the partition GDS](doc/images/carrier_layout.png)
 
 ## Status
 
