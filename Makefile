@@ -133,7 +133,13 @@ $(1)-place: $$($(2)_BUILD)/reports/4_place_func.txt $$($(2)_BUILD)/reports/4_pla
 $(1)-cts: $$($(2)_BUILD)/reports/5_cts_func.txt $$($(2)_BUILD)/reports/5_cts_shift.txt
 $(1)-global-route: $$($(2)_BUILD)/reports/6_1_grt_func.txt $$($(2)_BUILD)/reports/6_1_grt_shift.txt
 $(1)-route: $$($(2)_BUILD)/6_2_route.odb
-$(1)-final: $$($(2)_BUILD)/6_final.gds $$($(2)_BUILD)/reports/6_final_func.txt $$($(2)_BUILD)/reports/6_final_shift.txt
+$(1)-final: $$($(2)_BUILD)/6_final.gds $$($(2)_BUILD)/reports/6_final_func.txt $$($(2)_BUILD)/reports/6_final_shift.txt \
+  $$($(2)_BUILD)/reports/6_final_spares.tsv
+
+# Spare-cell map of the final database, written only while the share and reach hold
+$$($(2)_BUILD)/reports/6_final_spares.tsv: $$($(2)_BUILD)/6_final.odb flow/check/spares_check.tcl
+	CHECKPOINT=6_final.odb SPARE_MAP=$$@.new $$($(2)_OPENROAD) -log $$(@D)/../logs/6_final_spares.log flow/check/spares_check.tcl
+	@mv $$@.new $$@
 
 # Spare-cell share and reach, and the spare-cell map (CHECKPOINT=6_final.odb once routed)
 $(1)-spares: $$($(2)_BUILD)/4_1_global.odb

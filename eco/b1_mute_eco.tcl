@@ -33,8 +33,8 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
 # Endpoints of the change, and the grant loop, which must not change
 set endpoints [lmap flop $select {input_pin $flop D}]
 set grant_pins [get_pins -of_objects [get_cells -filter "ref_name == iqp_carrier" *] -filter "lib_pin_name == word_grant"]
-lappend summary [slack_summary "before, slot_sel" $endpoints]
-lappend summary [slack_summary "before, grant loop" $grant_pins]
+lappend summary [slack_summary "before, slot_sel" -to $endpoints]
+lappend summary [slack_summary "before, grant loop" -to $grant_pins]
 lappend summary [block_summary before]
 
 # Write enable and reset of TOP_CTRL, found by simulating the cone of the run register's D input with its
@@ -183,9 +183,10 @@ if {$violations > 0} {
 # Outputs and timing on the new parasitics
 eco_write $build
 set mute_endpoints [lmap flop $mute_flops {input_pin $flop D}]
-lappend summary [slack_summary "after, slot_sel" $endpoints]
-lappend summary [slack_summary "after, mute" $mute_endpoints]
-lappend summary [slack_summary "after, grant loop" $grant_pins]
+lappend summary [slack_summary "after, slot_sel" -to $endpoints]
+lappend summary [slack_summary "after, mute gating" -through [get_nets b1_mute_slot_sel_next_*]]
+lappend summary [slack_summary "after, mute" -to $mute_endpoints]
+lappend summary [slack_summary "after, grant loop" -to $grant_pins]
 lappend summary [block_summary after]
 report_spares $build/reports/b1_mute_spares.tsv
 report_nets $build/reports/b1_mute_nets.txt

@@ -14,8 +14,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set all_pins [lmap flop [dict values $register] {get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"}]
 set changed_pins [list [lindex $all_pins 0] [lindex $all_pins 16]]
-lappend summary [slack_summary "before, bits 0 and 16" $changed_pins]
-lappend summary [slack_summary "before, input register" $all_pins]
+lappend summary [slack_summary "before, bits 0 and 16" -to $changed_pins]
+lappend summary [slack_summary "before, input register" -to $all_pins]
 lappend summary [block_summary before]
 
 # The FIR output register has only QN, so each bit enters the load mux of the input register through an
@@ -112,15 +112,17 @@ if {$violations > 0} {
 
 # Outputs and timing on the new parasitics
 eco_write $build
-lappend summary [slack_summary "after, bits 0 and 16" $changed_pins]
-lappend summary [slack_summary "after, input register" $all_pins]
+lappend summary [slack_summary "after, saturation detect" -through [get_nets b1_saturation_*_bit0]]
+lappend summary [slack_summary "after, bits 0 and 16" -to $changed_pins]
+lappend summary [slack_summary "after, input register" -to $all_pins]
 lappend summary [block_summary after]
 report_spares $build/reports/b1_saturation_spares.tsv
 report_nets $build/reports/b1_saturation_nets.txt
 report_spare_map $build/reports/6_final_spares.tsv
 lappend summary "gates used: [llength $eco_used], nets routed again: [llength $eco_touched]"
-report_checks -corner ss -path_delay max -to $changed_pins -group_path_count 2 -fields {fanout capacitance slew} \
-  -digits 1 > $build/reports/b1_saturation_paths.txt
+report_checks -corner ss -path_delay max -through [get_nets b1_saturation_*_bit0] -group_path_count 2 \
+  -fields {fanout capacitance slew} -digits 1 > $build/reports/b1_saturation_paths.txt
+report_checks -corner ff -path_delay min -to $changed_pins -group_path_count 2 -digits 1 >> $build/reports/b1_saturation_paths.txt
 
 set handle [open $report w]
 puts $handle [join $summary "\n"]

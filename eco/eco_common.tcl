@@ -199,17 +199,17 @@ proc eco_open {database} {
   utl::info FLW 308 "Parasitics: [join [dict values $parasitics] {, }]."
 }
 
-# Worst setup slack at SS and hold slack at FF, over some endpoint pins or the whole block
-proc worst_slack {pins delay corner} {
-  set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner]
+# Worst setup slack at SS and hold slack at FF, to some endpoint pins (-to) or through some nets (-through)
+proc worst_slack {option objects delay corner} {
+  set paths [find_timing_paths $option $objects -path_delay $delay -corner $corner]
   if {[llength $paths] == 0} {
     return "none"
   }
   return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
-proc slack_summary {label pins} {
-  set line "$label: setup [worst_slack $pins max ss] ps (SS), hold [worst_slack $pins min ff] ps (FF)"
+proc slack_summary {label option objects} {
+  set line "$label: setup [worst_slack $option $objects max ss] ps (SS), hold [worst_slack $option $objects min ff] ps (FF)"
   utl::info FLW 309 $line
   return $line
 }

@@ -1,5 +1,4 @@
-# Spare cells of a checkpoint: their share of the standard-cell area, and a free spare flop and four
-# free spare gates within reach of every logic cell. Writes the spare-cell map beside the reports.
+# Spare-cell share, reach and map of one checkpoint
 source [file dirname [info script]]/../common/open.tcl
 
 set checkpoint $::env(CHECKPOINT)

@@ -17,6 +17,11 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
+# A buffer at each port, after the chains have put the scan outputs on their last flops. The clock
+# port is left to the tree, and the scan enable to placement's design repair. The cell is named,
+# because the smallest buffer on offer is a hold cell.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Legal now, so that the checks after this stage see every cell in a row
 detailed_placement
 estimate_parasitics -placement

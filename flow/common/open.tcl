@@ -130,14 +130,20 @@ proc clock_port_of {flop} {
   return ""
 }
 
-# Hold repair, kept off the nets of the ports named in hold_guarded_ports. A hold buffer there would
-# slow every path behind the port, so the short paths get their buffers after its first gates.
+# Hold repair, kept off the nets of the ports named in hold_guarded_ports and off the output of each
+# one's port buffer. A hold buffer there would slow every path behind the port, so the short paths get
+# their buffers after its first gates.
 proc repair_hold {} {
   global hold_margin hold_guarded_ports
   set guarded {}
   foreach name $hold_guarded_ports {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     lappend guarded [get_nets [$net getName]]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffered [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      lappend guarded [get_nets [$buffered getName]]
+    }
   }
   set_dont_touch $guarded
   repair_timing -hold -hold_margin $hold_margin -setup_margin [setup_margin]

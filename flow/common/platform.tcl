@@ -37,7 +37,8 @@ set repair_flavors {LVT RVT SLVT}
 # cells are placed only on purpose, and DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# Scan and tie cells
+# Port buffer, scan and tie cells
+set port_buffer BUFx2_ASAP7_75t_L
 set scan_flop SDFHx1_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}

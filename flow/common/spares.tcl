@@ -1,7 +1,4 @@
-# Spare cells, placed after global placement on a regular grid. Each cluster is one scan flop, the gates
-# of spare_gates and a tie cell that holds every spare input low. The flop joins the clock port's net and
-# the scan enable here, and the chains and the tree later. Gates and ties are dont_touch so that repair
-# leaves them alone. The flop is not, because the tree builder stops on a dont_touch sink (ODB-0370).
+# Spare clusters on a regular grid after global placement: a scan flop, spare_gates and a tie cell
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_master [$db findMaster [lindex $tie_low 0]]
@@ -248,7 +245,9 @@ if {[info exists spare_focus]} {
   }
 }
 
-# Supplies before dont_touch, because global_connect skips a dont_touch cell (ODB-0383)
+# Gates and ties are dont_touch so that repair leaves them alone. Flops are not, because the tree builder
+# stops on a dont_touch sink (ODB-0370). Supplies go first, because global_connect skips a dont_touch
+# cell (ODB-0383).
 global_connect
 foreach inst $untouchable {
   $inst setDoNotTouch 1
