@@ -182,8 +182,12 @@ ci-function:
 ci-taps12:
 	bash tests/run_taps12.sh
 
-# Constraints and taps of each level before routing: the placed partition, the top's netlist
-ci-early: ci-flow top-synth
+# Constraints and taps of each level before routing: the placed partition, the top's netlist. The top
+# reads the partition's views, which are written from its placed database in a make run of their own.
+ci-early: ci-flow
+	$(MAKE) carrier-place
+	$(MAKE) top-views
+	$(MAKE) top-synth
 	signoff run signoff/iqp_carrier.toml --early $(CARRIER_BUILD)/4_1_global.odb
 	signoff run signoff/iqp_top.toml --early $(TOP_BUILD)/1_synth.v
 
