@@ -138,8 +138,7 @@ $(1)-final: $$($(2)_BUILD)/6_final.gds $$($(2)_BUILD)/reports/6_final_func.txt $
 
 # Spare-cell map of the final database, written only while the share and reach hold
 $$($(2)_BUILD)/reports/6_final_spares.tsv: $$($(2)_BUILD)/6_final.odb flow/check/spares_check.tcl
-	CHECKPOINT=6_final.odb SPARE_MAP=$$@.new $$($(2)_OPENROAD) -log $$(@D)/../logs/6_final_spares.log flow/check/spares_check.tcl
-	@mv $$@.new $$@
+	CHECKPOINT=6_final.odb SPARE_MAP=$$@ $$($(2)_OPENROAD) -log $$(@D)/../logs/6_final_spares.log flow/check/spares_check.tcl
 
 # Spare-cell share and reach, and the spare-cell map (CHECKPOINT=6_final.odb once routed)
 $(1)-spares: $$($(2)_BUILD)/4_1_global.odb
@@ -193,3 +192,36 @@ ci-early: ci-flow
 
 ci: ci-model ci-function b1-function ci-taps12 ci-flow ci-early
 	@echo "ci: 6 passed, 0 failed"
+
+# Sign-off
+# Every level from a clean checkout to GDS, the B1 ECOs on the routed A0 databases, then the sign-off
+# command on each configuration and the project's own checks. A failing run does not stop the others;
+# the target fails if any did.
+SIGNOFF_CONFIGS := signoff/iqp_carrier.toml signoff/iqp_top.toml signoff/iqp_carrier-b1.toml signoff/iqp_top-b1.toml
+
+.PHONY: signoff own-checks
+own-checks:
+	@failed=0; \
+	for level in carrier top; do \
+	  $(MAKE) $$level-check CHECKPOINT=6_final.odb || failed=1; \
+	  $(MAKE) $$level-spares CHECKPOINT=6_final.odb || failed=1; \
+	done; \
+	for database in $(CARRIER_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb; do \
+	  CHECKPOINT=$$database $(OPENROAD) -no_init -no_splash -exit flow/check/vt_share.tcl || failed=1; \
+	done; \
+	bash tests/scan/run.sh || failed=1; \
+	bash tests/xcheck/run.sh || failed=1; \
+	$(MAKE) top-flat || failed=1; \
+	exit $$failed
+
+signoff:
+	$(MAKE) carrier-final
+	$(MAKE) top-views
+	$(MAKE) top-final
+	$(MAKE) b1-designs carrier-b1 top-b1
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config || failed=1; \
+	done; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed

@@ -148,6 +148,15 @@ if {[info exists spare_tiles] && $spare_tiles eq "occupied"} {
     dict set occupied $column,$row 1
   }
 
+  # Each port gets a buffer beside its pin later in this stage.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set column [expr {min($columns - 1, int(([ord::dbu_to_microns [$box xMin]] - $core_left) / $step_x))}]
+    set row [expr {min($rows - 1, int(([ord::dbu_to_microns [$box yMin]] - $core_bottom) / $step_y))}]
+    dict set occupied [expr {max(0, $column)}],[expr {max(0, $row)}] 1
+  }
+
   # The gaps between hardened blocks, and between a block and a core edge that holds pins, carry the
   # level's long nets and their buffers, so the tiles along each gap's centre line count as occupied
   # too. The core's edges enter as boxes just outside it.
