@@ -7,14 +7,6 @@ file mkdir $build/reports
 set report $build/reports/b1_mute.txt
 set summary [list "start $start"]
 
-proc output_pin {inst} {
-  return [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == QN"]
-}
-
-proc input_pin {inst pin} {
-  return [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin"]
-}
-
 # Registers
 set control [find_inst {^run(\$|$)}]
 set reset_flop [find_inst {^top_rst_n(\$|$)}]
@@ -31,7 +23,7 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
 }
 
 # Endpoints of the change, and the grant loop, which must not change
-set endpoints [lmap flop $select {input_pin $flop D}]
+set endpoints [lmap flop $select {sta_pin $flop D}]
 set grant_pins [get_pins -of_objects [get_cells -filter "ref_name == iqp_carrier" *] -filter "lib_pin_name == word_grant"]
 lappend summary [slack_summary "before, slot_sel" -to $endpoints]
 lappend summary [slack_summary "before, grant loop" -to $grant_pins]
@@ -47,11 +39,11 @@ proc sim_values {nets cases} {
     set row {}
     foreach case $cases {
       foreach {flop value} $case {
-        set_case_analysis $value [output_pin $flop]
+        set_case_analysis $value [sta_pin $flop QN]
       }
       lappend row [sta::pin_sim_logic_value $pin]
       foreach {flop value} $case {
-        unset_case_analysis [output_pin $flop]
+        unset_case_analysis [sta_pin $flop QN]
       }
     }
     lappend values $row
@@ -182,7 +174,7 @@ if {$violations > 0} {
 
 # Outputs and timing on the new parasitics
 eco_write $build
-set mute_endpoints [lmap flop $mute_flops {input_pin $flop D}]
+set mute_endpoints [lmap flop $mute_flops {sta_pin $flop D}]
 lappend summary [slack_summary "after, slot_sel" -to $endpoints]
 lappend summary [slack_summary "after, mute gating" -through [get_nets b1_mute_slot_sel_next_*]]
 lappend summary [slack_summary "after, mute" -to $mute_endpoints]

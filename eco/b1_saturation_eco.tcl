@@ -12,7 +12,7 @@ set register {}
 for {set bit 0} {$bit < 32} {incr bit} {
   dict set register $bit [find_inst "^u_compressor\\.input_data\\\[$bit\\\](\\\$|\$)"]
 }
-set all_pins [lmap flop [dict values $register] {get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"}]
+set all_pins [lmap flop [dict values $register] {sta_pin $flop D}]
 set changed_pins [list [lindex $all_pins 0] [lindex $all_pins 16]]
 lappend summary [slack_summary "before, bits 0 and 16" -to $changed_pins]
 lappend summary [slack_summary "before, input register" -to $all_pins]

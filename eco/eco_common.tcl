@@ -52,6 +52,11 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
+# The timer's pin of an instance's pin
+proc sta_pin {inst pin} {
+  return [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin"]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -174,7 +179,7 @@ proc connect_pin {inst pin net} {
 
 # Session
 # Liberty at SS and FF, the mode's SDC and parasitics. The A0 parasitics are signoff's own extraction when
-# there is one, and the flow's otherwise.
+# its last run read this very database, and the flow's otherwise.
 proc eco_open {database} {
   global design a0_build
   read_db $database
@@ -186,8 +191,15 @@ proc eco_open {database} {
   set_propagated_clock [all_clocks]
 
   set signoff_folder build/signoff/$design/parasitics
-  if {[file exists $signoff_folder/slow.spef] && [file exists $signoff_folder/fast.spef]} {
-    set parasitics [dict create ss $signoff_folder/slow.spef ff $signoff_folder/fast.spef]
+  set signoff_report build/signoff/$design/report.json
+  set fresh 0
+  if {[file exists $signoff_folder/SS.spef] && [file exists $signoff_folder/FF.spef] && [file exists $signoff_report]} {
+    set handle [open $signoff_report]
+    set fresh [expr {[string first [lindex [exec sha256sum $database] 0] [read $handle]] >= 0}]
+    close $handle
+  }
+  if {$fresh} {
+    set parasitics [dict create ss $signoff_folder/SS.spef ff $signoff_folder/FF.spef]
   } elseif {[file exists $a0_build/6_final.spef]} {
     set parasitics [dict create ss $a0_build/6_final.spef ff $a0_build/6_final.spef]
   } else {

@@ -94,4 +94,5 @@ detailed router's count. Area is standard-cell area in um2, utilization as the p
      - 52.5%
 
 Records of the runs that decided something: :doc:`carrier_scan_enable`, :doc:`carrier_outline`,
-:doc:`carrier_grant_hold`.
+:doc:`carrier_grant_hold`,
+:doc:`carrier_pin_tracks`.

@@ -21,12 +21,13 @@ set pin_sides {
 }
 set macro_pin_sides {fakeram7_128x64 west fakeregfile_128x64 east}
 
-# Utilization band (percent) that the check holds each checkpoint to, before the tree and repair
-# buffers that take the end of the flow to the target
+# Utilization band (percent) that the check holds each checkpoint to. The tree, the hold buffers and
+# the port buffers take the end of the flow to about the target.
 set utilization_band {
   4_1_global {48.0 54.0}
   4_place {49.0 55.0}
   5_cts {50.0 55.0}
+  6_final {53.0 56.0}
 }
 
 # Keep-out rings around macros (no rows), and a strip on each macro's pin edge that global placement

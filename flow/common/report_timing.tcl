@@ -26,6 +26,12 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports $scan_enable]
   set scan_pins [get_pins -of_objects [get_cells -filter "ref_name == $scan_flop" *] -filter "lib_pin_name == SE"]
   set_case_analysis 1 $scan_pins
+
+  # A hardened block's own scan enable pin stays constant as well, as it is in sign-off's shift mode.
+  set block_pins [get_pins -quiet -of_objects [get_cells *] -filter "lib_pin_name == $scan_enable"]
+  if {[llength $block_pins]} {
+    set_case_analysis 1 $block_pins
+  }
 }
 
 set report $build/reports/${stage}_$mode.txt

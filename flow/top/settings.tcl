@@ -54,13 +54,14 @@ set hold_strip 3.024
 set strap_pitch 5.400
 set top_strap_pitch 10.800
 
-# Spare cells: one cluster (4.7 um wide, 1.22 um2) in each 16 um tile that holds some of the top's own
-# logic after global placement or lies on a channel between partitions, where the long nets from the
-# west pins get their buffers. None goes over the partitions, which carry their own. The reach binds
-# here: a cell in a tile's corner is 16 um from the tile's centre and the flop sits 1.7 um off it, which
-# leaves 2.3 um of the 20 um for points moved out of an SRAM keep-out. The share does not: the top's
-# 450 um2 of cells need only 12 clusters for 3%, and its logic and channels cover about 50 tiles.
-set spare_pitch 16.0
+# Spare cells: one cluster (4.7 um wide, 1.22 um2) in each 15 um tile that holds some of the top's own
+# logic after global placement, a port pin, or a stretch of a channel between partitions, where the long
+# nets from the west pins get their buffers. None goes over the partitions, which carry their own. The
+# reach binds here: a cell in a tile's corner is 15 um from the tile's centre and the flop sits 1.7 um
+# off it, which leaves 3.3 um of the 20 um for points moved out of a keep-out and for repair buffers
+# that land in an empty tile (at 16 um one hold buffer in the spine gap was 20.8 um from a spare flop).
+# The share does not bind: the top's 450 um2 of cells need only 12 clusters for 3%.
+set spare_pitch 15.0
 set spare_tiles occupied
 
 # Placement
@@ -71,7 +72,17 @@ set place_density 0.60
 # hold buffers on those port paths may not take.
 set hold_margin 40
 set setup_margin 20
+
+# The stream inputs run straight across the port strip into the partitions, which hold them with hold
+# buffers of their own against the same clock. A hold cell at the top comes on top of those and takes
+# the 45 ps that the partition leaves for the strip: with one, flat setup missed by 7.5 ps.
 set hold_guarded_ports {}
+for {set k 0} {$k < 4} {incr k} {
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend hold_guarded_ports "car${k}_tdata\[$bit\]"
+  }
+  lappend hold_guarded_ports car${k}_tvalid car${k}_tuser car${k}_tlast
+}
 
 # Clock tree: core_clk by flow/top/clock_tree.tcl, a trunk along the middle channel to a spine in the gap
 # east of the partitions, with the builder's register trees below taps on the trunk and spine, and a
