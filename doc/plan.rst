@@ -193,7 +193,11 @@ both levels, because the DFE and the PHY adapter balance their trees to that fig
 
 The top's own registers are balanced to the partitions' latency. ``phy_clk`` clocks only the FIFO read side and
 ``phy_out`` and is held to 350 ps. SRAM clock pins are taken off the macro tree and hung on the register tree, so
-that an SRAM is clocked with the flops around it.
+that an SRAM is clocked with the flops around it. Each SRAM clock pin gets its own copy of the nearest register leaf
+buffer, because a 25 fF pin hung straight on a leaf took that leaf's slew to 127 ps at SS.
+
+In the partition's final database (run R9) the flops and SRAM clock pins see 223.6 to 269.5 ps at SS and 102.4 to
+131.7 ps at FF, inside the 280 ps slice, and sign-off reads 38.6 ps of skew.
 
 Grant loop
 ----------
@@ -288,11 +292,19 @@ only an inverting output, so every chain inverts at each flop. Clock gates take 
 Spare cells
 -----------
 
-A spare cluster is one ``SDFHx1`` and at least four gates from NAND2, NOR2, AOI22, OAI22, INV, AND2, NOR4 and
-NAND4, with their inputs tied, and takes about 0.9 um2 with eight gates. At least 3% of the standard-cell area must
-be spare, about 99 um2 in a partition, so a partition holds about 110 clusters on a grid of about 8.5 um. Any cell
-is then within about 6 um of a cluster, well inside the required 20 um. Spare flops join the nearest clock leaf
-and scan chain.
+A spare cluster is one ``SDFHx1`` and nine gates (NAND2, NOR2, AOI22, OAI22, INV, AND2, two NOR4 and a NAND4),
+with their inputs tied low through a tie cell, and takes about 1.2 um2. At least 3% of the standard-cell area must
+be spare, and every logic cell needs a spare flop and four spare gates within 20 um. In the partition we place the
+clusters on a grid of 8.78 x 8.81 um, 96 of them, and a grid point that falls in a macro keep-out moves just outside
+it. Any cell is then within about 6 um of a cluster in each direction. For B1 we add two groups of eight gates (four
+NOR4, a NAND4, two NOR2 and an INV) at the centre of each half of the compressor's input register. The gates are
+``dont_touch`` so that repair leaves them alone, and the flops are not, because the tree builder stops on a
+``dont_touch`` sink. Spares are placed after global placement and before the chains are stitched and the tree is
+built, so every spare flop is on a scan chain and a clock leaf.
+
+The partition's final database has 3.79% of its standard-cell area in spares (118.9 of 3,139.9 um2, taps, ties and
+port buffers counted in the total), and its worst logic cell has a free spare flop 11.5 um away and its fourth free
+spare gate 9.8 um away (``flow/check/spares_check.tcl``, run R9). The top places clusters only over its own logic.
 
 Revision B1
 -----------

@@ -92,6 +92,102 @@ detailed router's count. Area is standard-cell area in um2, utilization as the p
      - 
      - 2,970
      - 52.5%
+   * - R5a
+     - carrier
+     - spares, 74 clusters (2.9%)
+     - 105.30 x 70.47
+     - clock tree
+     - +38.8
+     - 0
+     - +12.0
+     - 
+     - 
+     - 3,097
+     - 54.2%
+   * - R5b
+     - carrier
+     - 96 clusters, SRAM leaf copies
+     - 105.30 x 70.47
+     - detailed route stopped on a removed option
+     - +45.3 (grt)
+     - 0
+     - +12.0
+     - 0
+     - 
+     - 3,137
+     - 54.7%
+   * - R5c
+     - carrier
+     - as R5b
+     - 105.30 x 70.47
+     - detailed route stopped, DRT-0255 at the coefficient SRAM pins
+     - +46.0 (grt)
+     - 0
+     - +12.0
+     - 0
+     - 
+     - 3,137
+     - 54.7%
+   * - R5
+     - carrier
+     - SRAM pin edges between strap pairs
+     - 105.30 x 70.47
+     - detailed route stalled, stopped
+     - +0.7 (grt)
+     - 0
+     - +12.0
+     - 0
+     - 1,836
+     - 3,130
+     - 54.6%
+   * - R6
+     - carrier
+     - macros on M4 tracks, setup margin 20 ps
+     - 105.30 x 70.47
+     - GDS and sign-off
+     - +27.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,086
+     - 54.6%
+   * - R7
+     - carrier
+     - port buffers chose hold cells
+     - 105.30 x 70.47
+     - placement, stopped
+     - -54.5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R8
+     - carrier
+     - BUFx2 port buffers
+     - 105.30 x 70.47
+     - GDS and sign-off
+     - +25.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,095.5
+     - 54.75%
+   * - R9
+     - carrier
+     - rebuilt from the committed scripts
+     - 105.30 x 70.47
+     - GDS and sign-off
+     - +25.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,095.5
+     - 54.75%
 
 Records of the runs that decided something: :doc:`carrier_scan_enable`, :doc:`carrier_outline`,
 :doc:`carrier_grant_hold`,

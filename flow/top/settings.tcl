@@ -68,21 +68,13 @@ set spare_tiles occupied
 set place_density 0.60
 
 # Hold repair keeps 40 ps in hand, because the extracted delay of the long wires from the west pins
-# came out up to 31 ps below the global-route estimate. Setup repair keeps 20 ps at SS, which the
-# hold buffers on those port paths may not take.
+# came out up to 31 ps below the global-route estimate. Setup repair keeps 60 ps at SS, which hold
+# repair may not take. The partitions' views leave out their internal OCV, so a path into a partition
+# reads about 45 ps better here than in flat timing: with 20 ps kept, a hold cell on a stream input
+# left flat setup 7.5 ps short.
 set hold_margin 40
-set setup_margin 20
-
-# The stream inputs run straight across the port strip into the partitions, which hold them with hold
-# buffers of their own against the same clock. A hold cell at the top comes on top of those and takes
-# the 45 ps that the partition leaves for the strip: with one, flat setup missed by 7.5 ps.
+set setup_margin 60
 set hold_guarded_ports {}
-for {set k 0} {$k < 4} {incr k} {
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend hold_guarded_ports "car${k}_tdata\[$bit\]"
-  }
-  lappend hold_guarded_ports car${k}_tvalid car${k}_tuser car${k}_tlast
-}
 
 # Clock tree: core_clk by flow/top/clock_tree.tcl, a trunk along the middle channel to a spine in the gap
 # east of the partitions, with the builder's register trees below taps on the trunk and spine, and a
