@@ -159,8 +159,9 @@ $(eval $(call level_flow,carrier,CARRIER))
 # Top level
 include flow/top/top.mk
 
-# Revision B1
+# Revision B1: patched RTL and benches, then the ECO layouts
 include eco/b1.mk
+include eco/eco.mk
 
 # CI
 # Synthesis through global placement of the partition. Each stage stops on an unconstrained endpoint,
@@ -218,7 +219,7 @@ signoff:
 	$(MAKE) carrier-final
 	$(MAKE) top-views
 	$(MAKE) top-final
-	$(MAKE) b1-designs carrier-b1 top-b1
+	$(MAKE) b1-designs b1-synth carrier-b1 carrier-b1-views top-b1
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config || failed=1; \

@@ -9,8 +9,8 @@ rev = "b1"
 # The ECO database; synth is the patched RTL synthesised again, for the equivalence check
 [files]
 synth = "build/$rev/iqp_carrier/1_synth.v"
-odb = "build/$rev/iqp_carrier/6_final.odb"
-gds = "build/$rev/iqp_carrier/6_final.gds"
+odb = "build/iqp_carrier-$rev/6_final.odb"
+gds = "build/iqp_carrier-$rev/6_final.gds"
 
 # Metal-only change: spare cells are rewired where they stand
 [frozen]

@@ -10,8 +10,8 @@ rev = "b1"
 # The ECO database; synth is the patched RTL synthesised again, for the equivalence check
 [files]
 synth = "build/$rev/iqp_top/1_synth.v"
-odb = "build/$rev/iqp_top/6_final.odb"
-gds = "build/$rev/iqp_top/6_final.gds"
+odb = "build/iqp_top-$rev/6_final.odb"
+gds = "build/iqp_top-$rev/6_final.gds"
 
 # Metal-only change: the mute flops are spare flops already on a clock leaf and a chain
 [frozen]
@@ -45,9 +45,9 @@ sdc = ["constraints/iqp_top_shift.sdc"]
 # Hardened carrier partition of revision B1, placed four times
 [[macro]]
 name = "iqp_carrier"
-lef = "build/$rev/iqp_carrier/views/iqp_carrier.lef"
-gds = "build/$rev/iqp_carrier/6_final.gds"
-lib = { slow = "build/$rev/iqp_carrier/views/iqp_carrier_SS.lib", typical = "build/$rev/iqp_carrier/views/iqp_carrier_TT.lib", fast = "build/$rev/iqp_carrier/views/iqp_carrier_FF.lib" }
+lef = "build/iqp_carrier-$rev/views/iqp_carrier.lef"
+gds = "build/iqp_carrier-$rev/6_final.gds"
+lib = { slow = "build/iqp_carrier-$rev/views/iqp_carrier_SS.lib", typical = "build/iqp_carrier-$rev/views/iqp_carrier_TT.lib", fast = "build/iqp_carrier-$rev/views/iqp_carrier_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

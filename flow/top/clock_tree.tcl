@@ -87,10 +87,10 @@ foreach branch {north south} group [list [lrange $pins_by_height 0 [expr {$half 
 }
 
 # Register taps
-# Each register is clocked from a tap near it, which the tree builder then buffers: the registers in
-# the east region between the two middle partitions' pins from the spine root, those west of the column
-# from the trunk, and the rest from the spine at the nearest partition's pin. The taps are balanced
-# below, so that scattered spare flops do not stretch one tree across the die.
+# Each register is clocked from a tap near it: the registers in the east region between the two middle
+# partitions' pins from the spine root, those west of the column from the trunk, those in a channel
+# from the spine at that channel, and the rest from the spine at the nearest partition's pin. The taps
+# are balanced below, so that scattered spare flops do not stretch one tree across the die.
 set middle_high [lindex $pins_by_height [expr {$half - 1}] 1]
 set middle_low [lindex $pins_by_height $half 1]
 set tap_x [expr {$spine_x + [ord::microns_to_dbu 2.0]}]
@@ -103,6 +103,24 @@ foreach entry $pins_by_height {
   dict set taps registers_$name [list $tap_x $pin_y [[[$block findInst clkbuf_$name] findITerm A] getNet]]
 }
 
+# The channels between partitions hold spare flops too. Each channel gets a tap on the spine at its
+# height, fed by the nearest spine buffer.
+set spans [lsort -integer -index 0 [lmap iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  list [$box yMin] [$box yMax]
+}]]
+set channels {}
+for {set k 0} {$k < [llength $spans] - 1} {incr k} {
+  set channel_y [expr {([lindex $spans $k 1] + [lindex $spans [expr {$k + 1}] 0]) / 2}]
+  set nearest [lindex [lsort -integer -index 1 [lmap role {spine north south} {
+    list $role [expr {abs([lindex [[$block findInst clkbuf_$role] getLocation] 1] - $channel_y)}]
+  }]] 0 0]
+  dict set taps registers_channel_$k [list $tap_x $channel_y [$block findNet clknet_$nearest]]
+  lappend channels [list registers_channel_$k $channel_y]
+}
+set column_low [lindex $spans 0 0]
+set column_high [lindex $spans end 1]
+
 set tap_sinks {}
 foreach iterm $core_sinks {
   lassign [[$iterm getInst] getLocation] x y
@@ -110,6 +128,10 @@ foreach iterm $core_sinks {
     set tap registers_west
   } elseif {$x > $column_right && $y >= $middle_low && $y <= $middle_high} {
     set tap registers_middle
+  } elseif {$x <= $column_right && $y > $column_low && $y < $column_high} {
+    set tap [lindex [lsort -integer -index 1 [lmap channel $channels {
+      list [lindex $channel 0] [expr {abs([lindex $channel 1] - $y)}]
+    }]] 0 0]
   } else {
     set nearest [lindex [lsort -integer -index 1 [lmap entry $pins_by_height {
       list [lindex $entry 0] [expr {abs([lindex $entry 1] - $y)}]
@@ -135,9 +157,57 @@ dict for {tap sinks} $tap_sinks {
   utl::info FLW 133 "Clock: [llength $sinks] registers on $tap"
 }
 
-clock_tree_synthesis -clk_nets [concat $tap_nets [list [$phy_net getName]]] -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets [list clknet_registers_middle [$phy_net getName]] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load
+
+# Scattered taps
+# The tree builder joins the few, scattered registers of the other taps with long leaf wires (a spare
+# flop in a channel saw 200 ps of clock slew), so each of these taps gets a tree of its own. Its
+# registers are halved along the longer side of their box, level by level, with a buffer at the
+# register nearest the middle of each half, down to one register a leaf. Every leaf of a tap sits at
+# the same depth, and a single register takes the remaining levels as a short chain.
+proc split_sinks {tap role sinks input depth} {
+  global clock_sparse_buffer clock_trunk_buffer sparse_leaves
+  set points [lmap iterm $sinks {concat $iterm [[$iterm getInst] getLocation]}]
+  set middle_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set middle_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points]}]
+  set nearest [lindex [lsort -integer -index 3 [lmap point $points {
+    list {*}$point [expr {abs([lindex $point 1] - $middle_x) + abs([lindex $point 2] - $middle_y)}]
+  }]] 0]
+  set master [expr {$depth == 0 ? $clock_sparse_buffer : $clock_trunk_buffer}]
+  set net [clock_buffer $role $master [lindex $nearest 1] [lindex $nearest 2] $input]
+  if {$depth == 0} {
+    foreach iterm $sinks {
+      $iterm connect $net
+      lappend sparse_leaves [list $tap $role [[$iterm getInst] getName]]
+    }
+    return
+  }
+  if {[llength $sinks] == 1} {
+    split_sinks $tap ${role}_0 $sinks $net [expr {$depth - 1}]
+    return
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $ordered] / 2}]
+  split_sinks $tap ${role}_0 [lrange $ordered 0 [expr {$half - 1}]] $net [expr {$depth - 1}]
+  split_sinks $tap ${role}_1 [lrange $ordered $half end] $net [expr {$depth - 1}]
+}
+
+set sparse_leaves {}
+
+foreach tap [dict keys $tap_sinks] {
+  if {$tap eq "registers_middle"} continue
+  set sinks [dict get $tap_sinks $tap]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  set depth [expr {int(ceil(log([llength $sinks]) / log(2)))}]
+  split_sinks $tap ${tap}_tree $sinks [$block findNet clknet_$tap] $depth
+}
 
 # SRAM clock pins
 # Each gets a copy of the nearest leaf buffer of its own clock, driven from that buffer's input net, so
@@ -215,22 +285,29 @@ proc slow_arrival {pin} {
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
+# Mean slow arrival at each register and SRAM, by instance name (ps)
+proc register_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [slow_arrival $pin]
+  }
+  return $arrivals
+}
+
 # The partitions' mean flop arrival, and how much earlier each tap's registers are clocked (ps)
 proc balance_errors {} {
   global partition_pins partition_latency register_group
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  set arrivals [register_arrivals]
   set total 0.0
   foreach iterm $partition_pins {
     set total [expr {$total + [slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
   }
   set target [expr {$total / [llength $partition_pins] + $partition_latency}]
   set times {}
-  foreach pin [all_registers -clock_pins] {
-    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-    if {[dict exists $register_group $name]} {
-      dict lappend times [dict get $register_group $name] [slow_arrival $pin]
-    }
+  dict for {name tap} $register_group {
+    dict lappend times $tap [dict get $arrivals $name]
   }
   set errors {}
   dict for {tap values} $times {
@@ -253,6 +330,37 @@ proc delay_ahead {role} {
 
 set_propagated_clock [all_clocks]
 set delay_count 0
+
+# The leaves of each scattered tap first, each brought up to the tap's latest leaf. The second round
+# takes the delay per buffer from the first.
+set step 30.0
+for {set round 0} {$round < 2} {incr round} {
+  set arrivals [register_arrivals]
+  set latest {}
+  foreach leaf $sparse_leaves {
+    lassign $leaf tap role name
+    dict set latest $tap [expr {max([dict get $arrivals $name], [expr {[dict exists $latest $tap] ? [dict get $latest $tap] : 0}])}]
+  }
+  set added 0
+  set gained 0.0
+  foreach leaf $sparse_leaves {
+    lassign $leaf tap role name
+    set count [expr {int(round(([dict get $latest $tap] - [dict get $arrivals $name]) / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_ahead $role
+    }
+    incr added $count
+  }
+  if {$added == 0} break
+  set after [register_arrivals]
+  foreach leaf $sparse_leaves {
+    lassign $leaf tap role name
+    set gained [expr {$gained + [dict get $after $name] - [dict get $arrivals $name]}]
+  }
+  set step [expr {max(5.0, $gained / $added)}]
+}
+
+# Then every tap's mean
 set step 25.0
 lassign [balance_errors] target errors
 while {[dict get $errors registers_middle] < -$step / 2 && $delay_count < 10} {

@@ -50,9 +50,11 @@ set utilization_band {
 set macro_keepout 1.080
 set hold_strip 3.024
 
-# Power grid: the partitions' pitch for M5 and M6, and M7 straps that cross the partitions' M6 pins
+# Power grid: the partitions' pitch for M5 and M6, and M7 straps that cross the partitions' M6 pins.
+# The M7 pitch is the partitions' own strap pitch: at twice that, static drop reached 2.0% inside a
+# partition (0.8% of it the partition's own), against 1.5% for the whole.
 set strap_pitch 5.400
-set top_strap_pitch 10.800
+set top_strap_pitch 5.400
 
 # Spare cells: one cluster (4.7 um wide, 1.22 um2) in each 15 um tile that holds some of the top's own
 # logic after global placement, a port pin, or a stretch of a channel between partitions, where the long
@@ -82,6 +84,7 @@ set hold_guarded_ports {}
 set clock_tree_script $level_dir/clock_tree.tcl
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_sparse_buffer BUFx6f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20

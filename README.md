@@ -12,23 +12,32 @@ metal-only ECO.
 
 ## Status
 
-The figures below come from commit `COMMIT` unless a row says otherwise. The design is **not signed off**: no level
-has given SIGNOFF PASS yet, and the open items are listed under [Open](#open).
+The carrier partition is signed off: `signoff run signoff/iqp_carrier.toml --record` gave **SIGNOFF PASS
+iqp_carrier** on the database of flow run R9, built from commit `481896c` (figures in `runs/signoff.csv`). The top
+level and the B1 revision are **not signed off**; what stands open is listed under [Open](#open). The RTL is not
+frozen yet.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| carrier throughput | 48 cycles a block | 48 | carrier bench `+test=workload` |
-| top throughput | 256 cycles a frame | 256 | top bench `+test=workload` |
-| carrier WNS at SS, placed | about -47 ps or better | +50.6 ps | flow run R2 |
-| top WNS at SS, placed | about -47 ps or better | +193.1 ps | top placement, views from the partition's clock tree |
-| carrier utilization | 54% | 51.3% placed, 52.5% after clock tree | R2, R4 |
-| top utilization | 52% | 52.5% placed | top placement |
+| carrier throughput | 48 cycles a block | 48 | carrier bench `+test=workload`, sign-off R9 |
+| top throughput | 256 cycles a frame | 256 | top bench `+test=workload`, `signoff --only bench` |
+| carrier setup slack, SS, func and shift | 0 ps or more | +25.6 ps, +3,014 ps | sign-off R9 |
+| carrier hold slack, FF | 0 ps or more | +9.4 ps | sign-off R9 |
+| carrier utilization | 54% | 54.75% | sign-off R9 |
+| carrier insertion delay inside the partition | 280 ps (plan's slice of 595) | 223.6 to 269.5 ps at SS | flow report R9 |
+| carrier clock skew | 100 ps over both levels | 38.6 ps in the partition | sign-off R9 |
+| carrier IR drop | 1.5% (half of 3%) | 0.81% | sign-off R9, TT, 3 mW and 4 mW a macro |
+| carrier spare cells | 3% of cell area, flop and four gates within 20 um | 3.79%, 11.5 um and 9.8 um worst | `flow/check/spares_check.tcl`, R9 |
+| SLVT share | at most 32% | 0.2% carrier, 0% top | `flow/check/vt_share.tcl` on the final databases |
+| carrier DRC, LVS, routing | clean | 0, pass, 0 violations | sign-off R9 |
+| carrier power (workload, TT) | none | 36.6 mW, of which 25.7 mW macros | sign-off R9 |
+| coverage, mutants (carrier) | 90%, 85% and 70% | 100% lines and branches, 96.7% and 100% | sign-off R9 |
+| top WNS at SS, placed | about -47 ps or better | +193.1 ps | top placement on views of the partition's clock tree |
+| top utilization | 52% | 52.5% placed | `flow/check/floorplan_check.tcl` |
 | channels between partitions | at most 12 um | 11.87 um | top floorplan |
-| SLVT share | at most 32% | 0% (placed) | R2 |
-| core_clk insertion | at most 595 ps | not yet measured flat | |
-| phy_clk insertion | at most 350 ps | not yet measured | |
-| IR drop | 1.5% a level | not yet measured | |
-| spare cells | at least 3% of cell area | not yet measured | |
+| core_clk insertion, flat | at most 595 ps, 100 ps skew | not measured yet | |
+| phy_clk insertion | at most 350 ps | not measured yet | |
+| top IR drop | 1.5% | not measured yet | |
 
 ## Layout of the repository
 
