@@ -33,6 +33,9 @@ frozen yet.
 | carrier power (workload, TT) | none | 36.6 mW, of which 25.7 mW macros | sign-off R9 |
 | coverage, mutants (carrier) | 90%, 85% and 70% | 100% lines and branches, 96.7% and 100% | sign-off R9 |
 | top WNS at SS, placed | about -47 ps or better | +193.1 ps | top placement on views of the partition's clock tree |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim, crossings, ir (2.01%), clocks (199 ps slew), electrical (1 pin), record | `signoff run signoff/iqp_top.toml` on the routed top of 14:00 |
+| B1 saturation ECO | at most 30 gates, no instance added or moved | 12 spare gates, frozen and equiv pass, setup +24.6 ps | scratch sign-off of the ECO database |
+| B1 mute ECO | at most 30 gates, off the grant loop | 21 gates and 4 spare flops, grant loop 238.6 to 238.7 ps | scratch sign-off of the ECO database |
 | top utilization | 52% | 52.5% placed | `flow/check/floorplan_check.tcl` |
 | channels between partitions | at most 12 um | 11.87 um | top floorplan |
 | core_clk insertion, flat | at most 595 ps, 100 ps skew | not measured yet | |
@@ -71,3 +74,20 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as signed off.
 Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 ## Open
+
+Each miss of a sign-off run stands in `signoff/pending` with its figure and cause.
+
+- The top level is routed but not signed off. Its last whole run failed gatesim (an RTL assertion in the compressor
+  that judges state before the partitions' reset pipeline has acted), crossings (the output FIFO's seven
+  synchronized signals lack `[[crossing]]` entries), IR drop (2.01% against 1.5%), clock slew at the spare flops
+  (199 ps against 60 ps) and the slew of one pin (322.5 ps against 320 ps).
+- Flat timing over both levels and the insertion-delay and skew targets (595 ps, 100 ps; `phy_clk` 350 ps) have a
+  script (`make top-flat`) that has not been run on final views of both levels.
+- B1: the ECO databases exist and pass frozen, equivalence, slack and routing in scratch runs, but the B1
+  configurations have not had a whole run. After the mute ECO the top's spare reach fails for 386 of 4,122 cells
+  (worst 26.4 um against 20 um), because the mute uses the spares near `TOP_CTRL`.
+- DR6 is covered by the trial ECOs (saturation path +602.7 ps, grant loop unchanged); DR7 and R3 by the B1 mute run
+  of the top bench on the patched RTL.
+- The RTL is not frozen. The 12-tap runs (`tests/run_taps12.sh`) are outside sign-off, because a bench may not
+  override parameters.
+- The top's bench takes up to 57 s of its runs on a busy machine, against the 40 s guidance.
