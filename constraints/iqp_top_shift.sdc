@@ -17,9 +17,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Slew is repaired to 280 ps rather than the library's 320 ps, because the long nets across the
-# channels came out slower routed than estimated (one of 147 um reached 322 ps at SS).
-set_max_transition 280 [current_design]
+# Slew: sign-off holds the library's 320 ps. The flow repairs to 280 ps, because the long nets across
+# the channels came out up to 40 ps slower routed than estimated (one of 147 um reached 322 ps at SS).
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_transition 280 [current_design]
+}
 
 # Derates
 set_timing_derate -cell_delay -early 0.95

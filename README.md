@@ -33,14 +33,17 @@ frozen yet.
 | carrier power (workload, TT) | none | 36.6 mW, of which 25.7 mW macros | sign-off R9 |
 | coverage, mutants (carrier) | 90%, 85% and 70% | 100% lines and branches, 96.7% and 100% | sign-off R9 |
 | top WNS at SS, placed | about -47 ps or better | +193.1 ps | top placement on views of the partition's clock tree |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim, crossings, ir (2.01%), clocks (199 ps slew), electrical (1 pin), record | `signoff run signoff/iqp_top.toml` on the routed top of 14:00 |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim, crossings and record open; every layout, timing, power, DRC and LVS check passes | third whole `signoff run signoff/iqp_top.toml` on the routed top |
+| top setup and hold, signed off | 0 ps or more | +121 ps at SS, +24.4 ps at FF | same run |
+| top IR drop | 1.5% | 1.15% | same run |
+| top utilization | 52% | 52.6% | same run |
 | B1 saturation ECO | at most 30 gates, no instance added or moved | 12 spare gates, frozen and equiv pass, setup +24.6 ps | scratch sign-off of the ECO database |
 | B1 mute ECO | at most 30 gates, off the grant loop | 21 gates and 4 spare flops, grant loop 238.6 to 238.7 ps | scratch sign-off of the ECO database |
-| top utilization | 52% | 52.5% placed | `flow/check/floorplan_check.tcl` |
 | channels between partitions | at most 12 um | 11.87 um | top floorplan |
-| core_clk insertion, flat | at most 595 ps, 100 ps skew | not measured yet | |
-| phy_clk insertion | at most 350 ps | not measured yet | |
-| top IR drop | 1.5% | not measured yet | |
+| core_clk insertion, flat over both levels | at most 595 ps | 459.8 ps SS, 295.4 ps FF | `make top-flat` (`flow/check/flat_timing.tcl`) |
+| core_clk skew, flat | at most 100 ps | 65.8 ps of late arrivals at SS (115.2 ps late to early) | same |
+| phy_clk insertion | at most 350 ps | 108.8 ps at SS | same |
+| flat setup and hold | 0 ps or more | +30.1 ps at SS, +9.5 ps at FF | same |
 
 ## Layout of the repository
 
@@ -77,12 +80,14 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and cause.
 
-- The top level is routed but not signed off. Its last whole run failed gatesim (an RTL assertion in the compressor
-  that judges state before the partitions' reset pipeline has acted), crossings (the output FIFO's seven
-  synchronized signals lack `[[crossing]]` entries), IR drop (2.01% against 1.5%), clock slew at the spare flops
-  (199 ps against 60 ps) and the slew of one pin (322.5 ps against 320 ps).
-- Flat timing over both levels and the insertion-delay and skew targets (595 ps, 100 ps; `phy_clk` 350 ps) have a
-  script (`make top-flat`) that has not been run on final views of both levels.
+- The top level is routed and passes every layout, timing, power, DRC and LVS check, but is not signed off. Its
+  last whole run fails gatesim (an RTL assertion in the compressor that judges state before the partitions' reset
+  pipeline has acted, seen from random start seed 3) and crossings (the output FIFO's seven synchronized signals
+  lack `[[crossing]]` entries), and has no recorded figures. The flow repairs slew to 280 ps at the top, where
+  routed channel nets came out up to 40 ps slower than estimated; sign-off reads the library's 320 ps.
+- Clock slew on clock paths is not limited in the SDC, so the flat-timing script reports it and does not judge it.
+  The flat skew over both levels is 65.8 ps counting late arrivals, but 115.2 ps from the latest late arrival to the
+  earliest early one at SS, which is over the 100 ps target if OCV spread is counted.
 - B1: the ECO databases exist and pass frozen, equivalence, slack and routing in scratch runs, but the B1
   configurations have not had a whole run. After the mute ECO the top's spare reach fails for 386 of 4,122 cells
   (worst 26.4 um against 20 um), because the mute uses the spares near `TOP_CTRL`.
