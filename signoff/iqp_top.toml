@@ -46,3 +46,17 @@ scheme = "reset"
 from = ["core_rst_n", "phy_rst_n"]
 reason = "asynchronous resets, released through a two-flop synchronizer in each domain"
 modes = ["func"]
+
+# Output FIFO handshake (plan, "Output FIFO across the clocks"). Each signal is a register output that
+# changes at most once per handshake step and is held until the other side answers; the 2-bit counts are
+# Gray coded, so one bit changes a step. Each bit enters a two-flop iqp_sync in the other domain. The
+# frame data cross inside the two-clock SRAM, whose read port is clocked by phy_clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.u_write.write_up", "u_out_fifo.u_write.write_gray*"]
+reason = "core_clk to phy_clk: link level and Gray frame count of the write side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.u_read.read_up", "u_out_fifo.u_read.read_reset", "u_out_fifo.u_read.read_gray*"]
+reason = "phy_clk to core_clk: link level, reset report and Gray frame count of the read side"

@@ -91,10 +91,13 @@ proc place_cluster {prefix x y masters} {
 
   set cells {}
   set index 0
+  set flops 0
   foreach name $masters {
     set master [$db findMaster $name]
     if {$master eq $flop_master} {
-      set inst [odb::dbInst_create $block $master ${prefix}_flop]
+      # A grid cluster has one flop; a focus cluster may hold several, numbered from the second.
+      set inst [odb::dbInst_create $block $master ${prefix}_flop[expr {$flops ? $flops : ""}]]
+      incr flops
       [$inst findITerm CLK] connect $clock_net
       [$inst findITerm SE] connect $enable_net
       [$inst findITerm D] connect $tie_net

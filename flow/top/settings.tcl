@@ -66,6 +66,17 @@ set top_strap_pitch 5.400
 set spare_pitch 15.0
 set spare_tiles occupied
 
+# For the B1 mute: four spare flops with their next-state and reset gates beside TOP_CTRL's register, and
+# a gating AND2 with two delay gates beside each slot_sel register. Without them the change takes the
+# grid's clusters there, and 386 cells around TOP_CTRL were left without a free spare flop within 20 um.
+set spare_focus {}
+lappend spare_focus {^run(\$|$)} [lmap name {SDFHx1 SDFHx1 SDFHx1 SDFHx1 AOI22x1 AOI22x1 AOI22x1 AOI22x1
+  AND2x2 AND2x2 AND2x2 AND2x2 INVx1} {string cat $name _ASAP7_75t_L}]
+for {set carrier 0} {$carrier < 4} {incr carrier} {
+  lappend spare_focus "^(u_slot_schedule\\.)?slot_sel(_q)?\\\[$carrier\\\](\\\$|\$)" \
+    [lmap name {AND2x2 NAND4xp25 NOR4xp25} {string cat $name _ASAP7_75t_L}]
+}
+
 # Placement
 set place_density 0.60
 

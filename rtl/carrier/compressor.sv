@@ -154,10 +154,23 @@ module compressor (
     end
   end
 
+  // Simulation only. The check waits until this stage has seen its reset: from a random start state the
+  // partition's reset pipeline releases rst_n only some cycles after the block's reset port, and until
+  // then block_valid and the pair count hold whatever the start gave them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && take && last_pair) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && take && last_pair) begin
       store_free: assert (!block_valid || block_ready);
     end
   end
+`endif
 
 endmodule
