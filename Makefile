@@ -194,6 +194,12 @@ ci-early: ci-flow
 ci: ci-model ci-function b1-function ci-taps12 ci-flow ci-early
 	@echo "ci: 6 passed, 0 failed"
 
+# Layout pictures for the documents, drawn from each level's final GDS
+.PHONY: pictures
+pictures:
+	GDS=$(CARRIER_BUILD)/6_final.gds PNG=doc/images/carrier_layout.png klayout -zz -r flow/picture.py
+	GDS=$(TOP_BUILD)/6_final.gds PNG=doc/images/top_layout.png WIDTH=600 klayout -zz -r flow/picture.py
+
 # Sign-off
 # Every level from a clean checkout to GDS, the B1 ECOs on the routed A0 databases, then the sign-off
 # command on each configuration and the project's own checks. A failing run does not stop the others;
