@@ -213,6 +213,7 @@ own-checks:
 	  $(MAKE) $$level-check CHECKPOINT=6_final.odb || failed=1; \
 	  $(MAKE) $$level-spares CHECKPOINT=6_final.odb || failed=1; \
 	done; \
+	$(MAKE) b1-spares || failed=1; \
 	for database in $(CARRIER_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb; do \
 	  CHECKPOINT=$$database $(OPENROAD) -no_init -no_splash -exit flow/check/vt_share.tcl || failed=1; \
 	done; \

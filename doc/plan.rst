@@ -302,16 +302,23 @@ NOR4, a NAND4, two NOR2 and an INV) at the centre of each half of the compressor
 ``dont_touch`` sink. Spares are placed after global placement and before the chains are stitched and the tree is
 built, so every spare flop is on a scan chain and a clock leaf.
 
-The partition's final database has 3.79% of its standard-cell area in spares (118.9 of 3,139.9 um2, taps, ties and
-port buffers counted in the total), and its worst logic cell has a free spare flop 11.5 um away and its fourth free
-spare gate 9.8 um away (``flow/check/spares_check.tcl``, run R9). The top places clusters only over its own logic.
+The partition's final database has 3.83% of its standard-cell area in spares (118.9 of 3,104.8 um2, taps, ties and
+port buffers counted in the total), and its worst logic cell has a free spare flop 10.5 um away and its fourth free
+spare gate 9.6 um away (``flow/check/spares_check.tcl``, run R10). The top places clusters only over its own logic,
+on a 15 um grid, and for B1 adds focus clusters: four spare flops with four AOI22, four AND2 and an INV beside
+``TOP_CTRL``'s register, and an AND2, a NAND4 and a NOR4 beside each ``slot_sel`` register. The mute then takes
+nothing from the grid, and after both ECOs every logic cell at both levels still has a free spare flop and four free
+spare gates within 20 um (``make b1-spares`` on the B1 databases of run R10).
 
 Revision B1
 -----------
 
 B1 mute uses four spare flops as the mute bits of ``TOP_CTRL``, with their write enable and reset gating built from
-spare gates, and one gate a carrier on the D input of ``slot_sel[K]``. B1 saturation maps 16'h8000 to 16'h8001 on I
-and Q at the D input of the compressor's input register, with a 16-bit detect and an OR on bit 0 a lane, from NAND4,
-NOR4 and NOR2 spares kept within 10 um of that register. That register loads straight from the FIR's output
+spare gates (an INV, and an AOI22 and an AND2 a bit), and one AND2 a carrier on the D input of ``slot_sel[K]``. The
+spare flops' clock leaves can run ahead of ``slot_sel``'s, so each mute bit reaches its AND2 through a NAND4 and a
+NOR4 with their inputs tied together, which hold it back at FF: 21 gates and 4 flops in all. B1 saturation maps
+16'h8000 to 16'h8001 on I and Q at the D input of the compressor's input register, with a 16-bit detect and an OR
+on bit 0 a lane: four NOR4 and a NAND4 a lane from the focus spares beside that register, and a NAND2 of the grid
+for the OR, whose inputs are the NAND4's output (low on 16'h8000) and the inverted bit 0; 12 gates. That register loads straight from the FIR's output
 register, so its path keeps at least 200 ps of slack at SS. Each change is at most 30 gates, adds or moves no
 instance, and leaves everything below M1 unchanged.

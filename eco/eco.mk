@@ -84,3 +84,12 @@ carrier-b1: $(CARRIER_B1_BUILD)/6_final.gds
 carrier-b1-views: $(carrier_b1_views)
 top-b1: $(TOP_B1_BUILD)/6_final.gds
 b1-synth: $(B1_BUILD)/iqp_carrier/1_synth.v $(B1_BUILD)/iqp_top/1_synth.v
+
+# Spare map and reach of the B1 layouts: after each ECO, every logic cell keeps a free spare flop and four
+# free spare gates within 20 um, for the next change
+.PHONY: b1-spares
+b1-spares: $(CARRIER_B1_BUILD)/6_final.odb $(TOP_B1_BUILD)/6_final.odb
+	$(CARRIER_ENV) BUILD_DIR=$(CARRIER_B1_BUILD) CHECKPOINT=6_final.odb $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(THREADS) flow/check/spares_check.tcl
+	$(TOP_ENV) BUILD_DIR=$(TOP_B1_BUILD) BLOCK_VIEWS=$(CARRIER_B1_BUILD)/views CHECKPOINT=6_final.odb $(OPENROAD) -no_init \
+	  -no_splash -exit -threads $(THREADS) flow/check/spares_check.tcl

@@ -188,7 +188,34 @@ detailed router's count. Area is standard-cell area in um2, utilization as the p
      - 0
      - 3,095.5
      - 54.75%
+   * - R10
+     - carrier
+     - ``make signoff`` from a clean clone of a47bc6f
+     - 105.30 x 70.47
+     - GDS and sign-off
+     - +29.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,104.8
+     - 54.3%
+   * - T1
+     - top
+     - same build, four R10 partitions
+     - 174.96 x 350.46
+     - GDS and sign-off
+     - +73.8
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 924.4
+     - 52.7%
 
-Records of the runs that decided something: :doc:`carrier_scan_enable`, :doc:`carrier_outline`,
+From R10 on, WNS, TNS and hold are sign-off's (extracted, 5% OCV), and area is the standard-cell area that
+``flow/check/spares_check.tcl`` counts (taps, ties and spares included).
+
+Records of the runs that decided something: :doc:`make_signoff`, :doc:`carrier_scan_enable`, :doc:`carrier_outline`,
 :doc:`carrier_grant_hold`,
 :doc:`carrier_pin_tracks`.

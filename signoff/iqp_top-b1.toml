@@ -73,3 +73,18 @@ scheme = "reset"
 from = ["core_rst_n", "phy_rst_n"]
 reason = "asynchronous resets, released through a two-flop synchronizer in each domain"
 modes = ["func"]
+
+# Output FIFO handshake (plan, "Output FIFO across the clocks"). Each signal is a register output that
+# changes at most once per handshake step and is held until the other side answers; the 2-bit counts are
+# Gray coded, so one bit changes a step. Each bit enters a two-flop iqp_sync in the other domain. The
+# frame data cross inside the two-clock SRAM, whose read port is clocked by phy_clk. The names are the
+# nets that enter the synchronizers, as the final netlist keeps them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.u_read.u_sync_write_up.data_in", "u_out_fifo.u_read.g_sync_write_gray[*].u_sync.data_in"]
+reason = "core_clk to phy_clk: link level and Gray frame count of the write side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.read_up", "u_out_fifo.read_reset", "u_out_fifo.u_write.g_sync_read_gray[*].u_sync.data_in"]
+reason = "phy_clk to core_clk: link level, reset report and Gray frame count of the read side"

@@ -8,42 +8,63 @@ frames to the PHY adapter as 128-bit words on a 350 MHz clock. The block is buil
 (`iqp_carrier`, placed four times) and a top (`iqp_top`), first as revision A0 with spare cells and then as B1 by a
 metal-only ECO.
 
-![Routed carrier partition, M3 to M6, drawn by flow/picture.py from the partition GDS](doc/images/carrier_layout.png)
+![Routed carrier partition, M3 to M6, drawn by `make pictures` (flow/picture.py) from the partition GDS](doc/images/carrier_layout.png)
 
 ## Status
 
-The carrier partition is signed off: `signoff run signoff/iqp_carrier.toml --record` gave **SIGNOFF PASS
-iqp_carrier** on the database of flow run R9, built from commit `481896c` (figures in `runs/signoff.csv`). The top
-level and the B1 revision are **not signed off**; what stands open is listed under [Open](#open). The RTL is not
-frozen yet.
+Both levels and both revisions are signed off. All figures below come from one build of commit `a47bc6f`: `make
+signoff THREADS=8` in a fresh clone with an empty `build/`, which built both levels to GDS, the B1 ECOs and every
+view, and ran the project's own checks. Its sign-off runs used the configurations of `a47bc6f`; the top's then
+lacked the output FIFO's `[[crossing]]` entries and still listed a pending gatesim row, and one run was refused
+because another run held its folder. With the configurations of the next commits (crossings named, pending list
+empty) and no rebuilt stage, `signoff run CONFIG --record` gave, on that build:
+
+- **SIGNOFF PASS iqp_carrier** (29 passed)
+- **SIGNOFF PASS iqp_top** (29 passed)
+- **SIGNOFF PASS iqp_carrier-b1** (29 passed, with [frozen] layout against A0)
+- **SIGNOFF PASS iqp_top-b1** (30 passed, with [frozen] layout against A0: 0 cells added, moved, removed or resized)
+
+Their figures are in `runs/signoff.csv`; the record of the build is `runs/make_signoff.rst`.
+
+**RTL freeze.** The RTL is frozen at commit `a47bc6f` (`rtl/` as it stands there). Any later RTL change names in
+its commit the report, review finding or failing test that calls for it. B1 changes the RTL only through the
+patches in `eco/`, which make applies to a copy.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| carrier throughput | 48 cycles a block | 48 | carrier bench `+test=workload`, sign-off R9 |
-| top throughput | 256 cycles a frame | 256 | top bench `+test=workload`, `signoff --only bench` |
-| carrier setup slack, SS, func and shift | 0 ps or more | +25.6 ps, +3,014 ps | sign-off R9 |
-| carrier hold slack, FF | 0 ps or more | +9.4 ps | sign-off R9 |
-| carrier utilization | 54% | 54.75% | sign-off R9 |
-| carrier insertion delay inside the partition | 280 ps (plan's slice of 595) | 223.6 to 269.5 ps at SS | flow report R9 |
-| carrier clock skew | 100 ps over both levels | 38.6 ps in the partition | sign-off R9 |
-| carrier IR drop | 1.5% (half of 3%) | 0.81% | sign-off R9, TT, 3 mW and 4 mW a macro |
-| carrier spare cells | 3% of cell area, flop and four gates within 20 um | 3.79%, 11.5 um and 9.8 um worst | `flow/check/spares_check.tcl`, R9 |
-| SLVT share | at most 32% | 0.2% carrier, 0% top | `flow/check/vt_share.tcl` on the final databases |
-| carrier DRC, LVS, routing | clean | 0, pass, 0 violations | sign-off R9 |
-| carrier power (workload, TT) | none | 36.6 mW, of which 25.7 mW macros | sign-off R9 |
-| coverage, mutants (carrier) | 90%, 85% and 70% | 100% lines and branches, 96.7% and 100% | sign-off R9 |
-| top WNS at SS, placed | about -47 ps or better | +193.1 ps | top placement on views of the partition's clock tree |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim, crossings and record open; every layout, timing, power, DRC and LVS check passes | third whole `signoff run signoff/iqp_top.toml` on the routed top |
-| top setup and hold, signed off | 0 ps or more | +121 ps at SS, +24.4 ps at FF | same run |
-| top IR drop | 1.5% | 1.15% | same run |
-| top utilization | 52% | 52.6% | same run |
-| B1 saturation ECO | at most 30 gates, no instance added or moved | 12 spare gates, frozen and equiv pass, setup +24.6 ps | scratch sign-off of the ECO database |
-| B1 mute ECO | at most 30 gates, off the grant loop | 21 gates and 4 spare flops, grant loop 238.6 to 238.7 ps | scratch sign-off of the ECO database |
-| channels between partitions | at most 12 um | 11.87 um | top floorplan |
-| core_clk insertion, flat over both levels | at most 595 ps | 459.8 ps SS, 295.4 ps FF | `make top-flat` (`flow/check/flat_timing.tcl`) |
-| core_clk skew, flat | at most 100 ps | 65.8 ps of late arrivals at SS (115.2 ps late to early) | same |
-| phy_clk insertion | at most 350 ps | 108.8 ps at SS | same |
-| flat setup and hold | 0 ps or more | +30.1 ps at SS, +9.5 ps at FF | same |
+| size | none (plan: about 27,000 cells a partition, 10,000 top) | 19,147 logic cells a partition, 79,165 over all levels; 22,329 and 5,408 placed | sign-off `size`, `levels` |
+| carrier throughput | 48 cycles a block | 48 | carrier bench `+test=workload`, sign-off |
+| top throughput | 256 cycles a frame | 256 | top bench `+test=workload`, sign-off |
+| bench time, all runs of a level | 40 s | 0.15 s carrier, 1.8 s top (`rtl_simulation_s`) | sign-off |
+| carrier setup slack, SS, func and shift | 0 ps or more | +29.3 ps, +3,032.6 ps | `iqp_carrier` sign-off |
+| carrier hold slack, FF | 0 ps or more | +8.7 ps | same |
+| top setup slack, SS, func and shift | 0 ps or more | +73.8 ps, +3,055.4 ps | `iqp_top` sign-off (partitions as their Liberty views) |
+| top hold slack, FF | 0 ps or more | +13.3 ps | same |
+| utilization, as the plan defines it | 54% partition, 52% top | 54.3%, 52.7% | `flow/check/floorplan_check.tcl` on the final databases |
+| channels between partitions | at most 12 um | 11.87 um | top floorplan (asserted by `flow/top/floorplan.tcl`) |
+| core_clk insertion, flat over both levels | at most 595 ps | 469.5 ps SS, 304.5 ps FF | `make top-flat` (`flow/check/flat_timing.tcl`) |
+| core_clk skew, flat over both levels | at most 100 ps | 71.2 ps SS, 64.1 ps FF | same (spread of the late arrivals at one corner) |
+| phy_clk insertion | at most 350 ps | 109.0 ps SS | same |
+| flat setup and hold | 0 ps or more | +30.0 ps setup at SS, +9.5 ps hold at FF | same |
+| carrier clock inside the partition | 280 ps (plan's slice of 595) | 233.1 ps latency, 22.6 ps skew at SS | `iqp_carrier` sign-off |
+| IR drop, static | 1.5% a level (half of 3%) | 0.81% carrier, 1.15% top | sign-off, 3 mW a single-port and 4 mW a two-clock SRAM |
+| power, sustained workload (TT) | none | 36.5 mW a partition (25.7 mW macros); 171.2 mW the block | sign-off |
+| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | sign-off |
+| coverage, lines and branches | 90% | 100% and 100% carrier; 99.2% and 99.3% top | sign-off |
+| mutants, all and control | 85% and 70% | 96.7% and 100% carrier; 90% and 90% top | sign-off |
+| spare cells | 3% of cell area; a flop and four gates within 20 um | 3.83% and 10.8 um / 9.6 um worst (carrier), 10.84% and 18.6 um / 17.7 um (top) | `flow/check/spares_check.tcl` |
+| spare reach after B1 | as above, free spares only | 0 cells out of reach at either level (12 and 25 spares used) | `make b1-spares` |
+| SLVT share | at most 32% | 0.0% carrier, 0.1% top | `flow/check/vt_share.tcl` |
+| scan | every chain shifts | 4 carrier and 21 top chains pass; a broken chain fails | `tests/scan/run.sh` on the final netlists |
+| four-state start | no control output unknown after reset | pass at both levels | `tests/xcheck/run.sh` (Icarus) |
+| B1 saturation ECO | at most 30 gates, no instance added or moved | 12 spare gates, 50 nets routed again, setup +28.1 ps | `iqp_carrier-b1` sign-off, `build/iqp_carrier-b1/reports/b1_saturation.txt` |
+| B1 mute ECO | at most 30 gates, off the grant loop | 21 spare gates and 4 spare flops, grant loop 216.8 ps before and after | `iqp_top-b1` sign-off, `build/iqp_top-b1/reports/b1_mute.txt` |
+
+Slack figures are from sign-off's extracted parasitics with 5% OCV. The flat core_clk skew is the spread of the
+latest arrivals at one corner; measured from the latest late arrival to the earliest early one (OCV counted
+twice), it is 121.5 ps at SS and 92.0 ps at FF. The timing paths carry that derate and pass.
+
+![Routed top: four partitions on the west, the core_clk spine, the top's logic and SRAMs to the east; M3 to M7, drawn by `make pictures`](doc/images/top_layout.png)
 
 ## Layout of the repository
 
@@ -73,26 +94,21 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: model self-test, benches, coverage and mutants of both levels, 12-tap runs, the partition's flow through global placement with the floorplan and scan check, and the early sign-off of both levels |
 | `make carrier-place`, `make top-place` | a level through placement, each stage saving a checkpoint in `build/LEVEL/` |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff run` and the project's own checks |
+| `make own-checks` | the project's own checks on the final databases: floorplan and scan, spares (A0 and B1), SLVT share, scan shift, four-state start, flat timing |
+| `make pictures` | the layout pictures in `doc/images/` from both levels' final GDS |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 ## Open
 
-Each miss of a sign-off run stands in `signoff/pending` with its figure and cause.
+`signoff/pending` is empty: no sign-off check fails at either level or revision.
 
-- The top level is routed and passes every layout, timing, power, DRC and LVS check, but is not signed off. Its
-  last whole run fails gatesim (an RTL assertion in the compressor that judges state before the partitions' reset
-  pipeline has acted, seen from random start seed 3) and crossings (the output FIFO's seven synchronized signals
-  lack `[[crossing]]` entries), and has no recorded figures. The flow repairs slew to 280 ps at the top, where
-  routed channel nets came out up to 40 ps slower than estimated; sign-off reads the library's 320 ps.
-- Clock slew on clock paths is not limited in the SDC, so the flat-timing script reports it and does not judge it.
-  The flat skew over both levels is 65.8 ps counting late arrivals, but 115.2 ps from the latest late arrival to the
-  earliest early one at SS, which is over the 100 ps target if OCV spread is counted.
-- B1: the ECO databases exist and pass frozen, equivalence, slack and routing in scratch runs, but the B1
-  configurations have not had a whole run. After the mute ECO the top's spare reach fails for 386 of 4,122 cells
-  (worst 26.4 um against 20 um), because the mute uses the spares near `TOP_CTRL`.
-- DR6 is covered by the trial ECOs (saturation path +602.7 ps, grant loop unchanged); DR7 and R3 by the B1 mute run
-  of the top bench on the patched RTL.
-- The RTL is not frozen. The 12-tap runs (`tests/run_taps12.sh`) are outside sign-off, because a bench may not
-  override parameters.
-- The top's bench takes up to 57 s of its runs on a busy machine, against the 40 s guidance.
+- The partitions' SRAMs are fakeram and fakeregfile views with typical timing only, so their timing carries a 10%
+  derate, and their power and the IR drop are estimates.
+- `make signoff` from a clean clone built everything and ran every check, but its own sign-off runs were not all
+  clean (see Status and `runs/make_signoff.rst`); the passing verdicts are from `--record` runs on the same build.
+- The top's flow repairs slew to 280 ps, because routed channel nets came out up to 40 ps slower than estimated;
+  sign-off reads the library's 320 ps. The SDC sets no clock-path transition limit, so the flat-timing
+  script reports none; sign-off's own clock-slew check passes.
+- The 12-tap runs (`tests/run_taps12.sh`) are outside sign-off, because a bench may not override parameters.
+- The die outline is fixed in the flow settings; it is not in the locked limits.
