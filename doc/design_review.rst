@@ -55,8 +55,9 @@ the plan, or states why it did not, and names the bench run or flow run that cov
      - high
      - The compressor's input register loads straight from the FIR's output register (at least 200 ps of slack),
        and mute gates the D input of ``slot_sel``, off the loop.
-     - trial ECOs on the routed A0 databases (``make carrier-b1 top-b1``): the saturation path has +602.7 ps of
-       setup at SS, and the grant loop moves from 238.6 to 238.7 ps
+     - ECOs on the routed A0 databases of run R10 (``make carrier-b1 top-b1``): the saturation detect has +611.4 ps
+       of setup at SS, the grant loop keeps 216.8 ps before and after the mute, and both B1 configurations pass
+       sign-off with the placement frozen
    * - DR7
      - A mute in mid-block sends fill where data is expected, and the tail of the cut block follows the unmute, so
        the receiver loses block alignment.

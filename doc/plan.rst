@@ -196,8 +196,9 @@ The top's own registers are balanced to the partitions' latency. ``phy_clk`` clo
 that an SRAM is clocked with the flops around it. Each SRAM clock pin gets its own copy of the nearest register leaf
 buffer, because a 25 fF pin hung straight on a leaf took that leaf's slew to 127 ps at SS.
 
-In the partition's final database (run R9) the flops and SRAM clock pins see 223.6 to 269.5 ps at SS and 102.4 to
-131.7 ps at FF, inside the 280 ps slice, and sign-off reads 38.6 ps of skew.
+In the partition's final database (run R10) sign-off reads a latency of 233.1 ps at SS and 135.8 ps at FF, inside the
+280 ps slice, and 22.6 ps of skew. Flat over both levels (``make top-flat``, run R10) the core_clk pins see at most
+469.5 ps at SS with 71.2 ps between the latest arrivals, and phy_clk at most 109.0 ps.
 
 Grant loop
 ----------

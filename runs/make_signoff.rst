@@ -1,5 +1,5 @@
-``make signoff`` from a clean clone, commit a47bc6f
-===================================================
+``make signoff`` from a clean clone, commits a47bc6f and 9a179c2
+================================================================
 
 What was run
 ------------
@@ -85,3 +85,20 @@ B1 ECO reports (``build/iqp_*-b1/reports/``)
   after, mute: setup 537.0 ps (SS), hold 24.3 ps (FF)
   after, grant loop: setup 216.8 ps (SS), hold 76.9 ps (FF)   (before: the same)
   after, block: setup WNS 74.4 ps, TNS 0.0 ps (SS), hold WNS 10.2 ps (FF)
+
+Second ``make signoff`` on the same build, commit 9a179c2
+---------------------------------------------------------
+
+The same clone, pulled to ``9a179c2`` (configurations, pending list, ``signoff.csv`` rows, the ``b1-spares``
+target in ``own-checks``, documents), ran ``make signoff THREADS=8`` again from 16:23 to 17:01. Every stage's input
+hash was unchanged, so no stage ran again, and make exited 0:
+
+::
+
+  SIGNOFF PASS iqp_carrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS iqp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS iqp_carrier-b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS iqp_top-b1: 31 passed; not applicable: antenna, rebuilt, faults
+  FLOORPLAN CHECK PASSED (both levels); SPARES CHECK PASSED (A0 and B1, both levels: 0, 0, 12 and 25 spares used)
+  vt_share 0.0% and 0.1% SLVT; scan shift 4 and 21 chains pass; XCHECK PASS at both levels
+  flat timing: every setup, hold, insertion and skew item passes at SS, TT and FF in func and shift

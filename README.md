@@ -13,18 +13,17 @@ metal-only ECO.
 ## Status
 
 Both levels and both revisions are signed off. All figures below come from one build of commit `a47bc6f`: `make
-signoff THREADS=8` in a fresh clone with an empty `build/`, which built both levels to GDS, the B1 ECOs and every
-view, and ran the project's own checks. Its sign-off runs used the configurations of `a47bc6f`; the top's then
-lacked the output FIFO's `[[crossing]]` entries and still listed a pending gatesim row, and one run was refused
-because another run held its folder. With the configurations of the next commits (crossings named, pending list
-empty) and no rebuilt stage, `signoff run CONFIG --record` gave, on that build:
+signoff THREADS=8` in a fresh clone with an empty `build/` built both levels to GDS, the partition's views one
+corner a session, the B1 netlists and both ECOs with their GDS and views. The same clone, moved on to commit
+`9a179c2` (sign-off configurations, pending list, recorded figures, own-check targets and documents; no file that a
+stage reads), ran `make signoff THREADS=8` again: no stage was rebuilt, and it exited 0 with
 
 - **SIGNOFF PASS iqp_carrier** (29 passed)
-- **SIGNOFF PASS iqp_top** (29 passed)
-- **SIGNOFF PASS iqp_carrier-b1** (29 passed, with [frozen] layout against A0)
-- **SIGNOFF PASS iqp_top-b1** (30 passed, with [frozen] layout against A0: 0 cells added, moved, removed or resized)
+- **SIGNOFF PASS iqp_top** (30 passed)
+- **SIGNOFF PASS iqp_carrier-b1** (30 passed, with [frozen] layout against A0)
+- **SIGNOFF PASS iqp_top-b1** (31 passed, with [frozen] layout against A0: 0 cells added, moved, removed or resized)
 
-Their figures are in `runs/signoff.csv`; the record of the build is `runs/make_signoff.rst`.
+and every own check passing. Their figures are in `runs/signoff.csv`; the record of the build is `runs/make_signoff.rst`.
 
 **RTL freeze.** The RTL is frozen at commit `a47bc6f` (`rtl/` as it stands there). Any later RTL change names in
 its commit the report, review finding or failing test that calls for it. B1 changes the RTL only through the
@@ -105,8 +104,9 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 
 - The partitions' SRAMs are fakeram and fakeregfile views with typical timing only, so their timing carries a 10%
   derate, and their power and the IR drop are estimates.
-- `make signoff` from a clean clone built everything and ran every check, but its own sign-off runs were not all
-  clean (see Status and `runs/make_signoff.rst`); the passing verdicts are from `--record` runs on the same build.
+- The first `make signoff` on the clean build (configurations of `a47bc6f`) did not pass: the top's output FIFO
+  crossings were unlisted, the B1 runs had no recorded figures, and one run was refused because another held its
+  folder. The build was kept; `runs/make_signoff.rst` gives both runs.
 - The top's flow repairs slew to 280 ps, because routed channel nets came out up to 40 ps slower than estimated;
   sign-off reads the library's 320 ps. The SDC sets no clock-path transition limit, so the flat-timing
   script reports none; sign-off's own clock-slew check passes.
